@@ -1,0 +1,156 @@
+# ============================================================================
+# gelada_rru.sdc  Gelada-RRU timing constraints, ASAP7 units (ps, fF)
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# The layout flow reads this file alone, with sdc_mode unset. It then times
+# the functional clocks with test_mode low and scan_en free, so that repair
+# also sees the scan shift paths. The sign-off modes set sdc_mode first.
+if {![info exists sdc_mode]} {
+    set sdc_mode layout
+}
+
+if {$sdc_mode eq "shift"} {
+    set clk_period        10000
+    set request_budget    4000
+    set result_budget     4000
+    set exception_budget  4000
+    set test_budget       4000
+} else {
+    set clk_period        740
+    set request_budget    300
+    set result_budget     370
+    set exception_budget  330
+    set test_budget       300
+}
+set apb_budget            4500
+set async_bound           740
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000       [get_ports pclk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memory views are typical only, so their cells take twice the derate
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $typical_only
+set_timing_derate -cell_delay -late  1.10 $typical_only
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+if {$sdc_mode eq "shift"} {
+    # Scan shift holds test_mode high, which blocks both reset pins at their synchronizers
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan shift holds scan_en high, so every flop loads its scan input and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional operation holds test_mode low, so both resets reach their synchronizers
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "func"} {
+    # Functional operation holds scan_en low, so flops load functional data and clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+set_load  3 [get_ports s_req_tready]
+set_load 10 [get_ports {m_res_tvalid m_res_tdata[*] m_exc_tvalid m_exc_tdata[*]}]
+set_load  5 [get_ports {prdata[*] pready pslverr scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Port budgets, counted from the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb  [at_mean_arrival pclk]
+
+proc set_port_budget {reference budget inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay  {*}$reference -max $budget $inputs
+        set_input_delay  {*}$reference -min 0       $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $budget $outputs
+        set_output_delay {*}$reference -min 0       $outputs
+    }
+}
+
+# Request stream (clk)
+set_port_budget $core $request_budget \
+    [get_ports {s_req_tvalid s_req_tdata[*]}] \
+    [get_ports s_req_tready]
+
+# Result stream (clk)
+set_port_budget $core $result_budget \
+    [get_ports m_res_tready] \
+    [get_ports {m_res_tvalid m_res_tdata[*]}]
+
+# Exception stream (clk)
+set_port_budget $core $exception_budget \
+    [get_ports m_exc_tready] \
+    [get_ports {m_exc_tvalid m_exc_tdata[*]}]
+
+# APB (pclk)
+set_port_budget $apb $apb_budget \
+    [get_ports {psel penable pwrite paddr[*] pwdata[*] pstrb[*]}] \
+    [get_ports {prdata[*] pready pslverr}]
+
+# Scan chains 0 to 14 (clk) and chain 15 (pclk)
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_port_budget $core $test_budget [get_ports $core_scan_in] [get_ports $core_scan_out]
+set_port_budget $apb  $test_budget [get_ports {scan_in[15]}] [get_ports {scan_out[15]}]
+
+# Test controls
+set_port_budget $core $test_budget [get_ports {test_mode scan_en}] {}
+
+if {$sdc_mode eq "layout"} {
+    # Chain 15 shifts on pclk, whose enable is set well ahead of the first shift edge, so only the clk registers time it here
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# rst_n and presetn are asynchronous to both clocks and each enters a two-stage synchronizer, so only their delay to it is bounded
+set_max_delay $async_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# An asynchronous input has no hold relation to the clock that samples it
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ----------------------------------------------------------------------------
+# clk and pclk crossings
+# ----------------------------------------------------------------------------
+# Configuration accesses cross between the unrelated clocks. The request enters clk through a two-stage synchronizer, and the
+# access fields are held stable from its rise. One core period bounds these paths, so the fields settle before the request is seen.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The acknowledge and the core reset copy enter pclk through two-stage synchronizers, and the read data and error are held while
+# the acknowledge is high. The same bound of one core period applies.
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Unrelated clocks have no hold relation
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Unrelated clocks have no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
