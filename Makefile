@@ -1,0 +1,85 @@
+# ============================================================================
+# Makefile  Layout of gelada_rru
+# ============================================================================
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+OPENROAD     ?= openroad
+NETLIST      ?= $(SYNTH_NETLIST)
+SDC          ?= $(SYNTH_SDC)
+FLOW_VARIANT ?= base
+STAGE        ?= 3_place
+
+WORK    := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/gelada_rru/$(FLOW_VARIANT)
+
+# Synthesis leaves DFFHQx4 out because it has no scan twin. The platform
+# overwrites this list, so it goes on the flow's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=4 \
+  NETLIST=$(abspath $(NETLIST)) \
+  SDC=$(abspath $(SDC)) \
+  DONT_USE_CELLS="$(DONT_USE)"
+FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
+OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
+
+.PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-faults picture timing
+
+# ---------------------------------------------------------------- stages
+# Each stage starts from the database that the previous one saved.
+synth: $(NETLIST) $(SDC)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+
+floorplan:
+	$(FLOW) do-floorplan
+
+place:
+	$(FLOW) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+cts:
+	$(FLOW) do-cts
+
+route:
+	$(FLOW) do-route
+
+gds:
+	$(FLOW) do-finish
+
+# ---------------------------------------------------------------- checks
+# The router's database is read back as DEF by the open tools.
+$(RESULTS)/%.odb.def: $(RESULTS)/%.odb
+	$(FLOW) $*.odb.def
+
+check-floorplan: $(RESULTS)/$(STAGE).odb.def
+	LAYOUT_DEF=$< $(OPEN_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_$(STAGE)
+
+# The check must fail on the same layout with the third trie macro of pipe 0
+# flipped, and on a layout that is missing.
+FLIPPED := $(WORK)/$(FLOW_VARIANT)_$(STAGE)_flipped
+
+check-floorplan-faults: $(RESULTS)/$(STAGE).odb.def
+	sed -E '/(u_pipe_0|g_pipe\\?\[0\\?\])[^ ]*u_level_3[^ ]* fakeram_256x128 /{s/\) FS ;/) N ;/;t;s/\) N ;/) FS ;/}' $< > $(FLIPPED).def
+	! LAYOUT_DEF=$(FLIPPED).def $(OPEN_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_flipped > $(FLIPPED).log 2>&1
+	grep "^FAIL  macro orientation" $(FLIPPED).log
+	! LAYOUT_DEF=$(WORK)/missing.def $(OPEN_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_missing > $(WORK)/missing.log 2>&1
+	grep "^FAIL  input" $(WORK)/missing.log
+
+timing:
+	REPORT_ODB=$(STAGE).odb REPORT_SDC=$(STAGE).sdc $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+picture: $(RESULTS)/$(STAGE).odb.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(WORK)/$(FLOW_VARIANT)_$(STAGE).png QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE)
