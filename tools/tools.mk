@@ -110,3 +110,5 @@ eqcheck: $(EQCHECK_NETLIST)
 	  echo "log_file: 'eqcheck.log'"; \
 	} > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml
+
+include tools/checks.mk
