@@ -50,7 +50,9 @@
       "+test=table_writes",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=short_core_reset"
+      "+test=short_core_reset",
+      "+test=walk_pairs",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

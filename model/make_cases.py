@@ -394,6 +394,64 @@ def trial_layout(routes, **options):
     return True
 
 
+def eight_level_routes(rng, target):
+    """IPv4 routes every four bits down to a node of stride 4 on level 8.
+
+    Level 6 holds the /23 prefixes of groups 0 and 3 to 7 and two children.
+    Groups 1 and 2 are left empty, so the count of prefixes below each later
+    group starts odd. One child leads to level 8, the other to a level 7 node
+    with a skip of six.
+    """
+    base = rng.getrandbits(19) << 12
+    items = [Route(False, 1 << 31, 1, target())]
+    for length in range(4, 21, 4):
+        items.append(Route(False, base & (mask(length) << (32 - length)), length, target()))
+    for group in (0, 3, 4, 5, 6, 7):
+        items.append(Route(False, base | group << 9, 23, target()))
+
+    deep = base | 0b0101 << 8 | rng.getrandbits(4) << 4
+    items.append(Route(False, deep & ~mask(8), 24, target()))
+    items.append(Route(False, deep, 28, target()))
+    for length, values in ((29, (1,)), (30, (0, 2)), (31, (1, 2, 5, 6)), (32, (2, 10, 13, 15))):
+        for value in values:
+            items.append(Route(False, deep | value << (32 - length), length, target()))
+
+    skipped = base | 0b1011 << 8 | rng.getrandbits(6) << 2
+    items.append(Route(False, skipped, 30, target()))
+    items.append(Route(False, skipped | 1, 32, target()))
+    return items, base, deep, skipped
+
+
+def long_skip_routes(rng, target):
+    """IPv6 routes whose level 2 nodes skip 62, 63 and 64 bits.
+
+    Each family divides four bits further on into all 16 values, so the
+    stride of the level 2 node reads key bits up to 71.
+    """
+    items = []
+    bases = []
+    for nibble, skip in ((0b0001, 62), (0b0110, 63), (0b1011, 64)):
+        split = 4 + skip
+        base = (nibble << 124 | rng.getrandbits(124)) & (mask(split) << (128 - split))
+        bases.append((base, split + 4))
+        for value in range(16):
+            items.append(Route(True, base | value << (124 - split), split + 4, target()))
+    return items, bases
+
+
+def host_chain_routes(rng, table_ids, hosts, link_to, target):
+    """IPv6 host routes that link each table to the next, with /64 routes
+    beside them after the first table."""
+    routes = {table_id: [] for table_id in table_ids}
+    for host in hosts:
+        for place, table_id in enumerate(table_ids):
+            last = place == len(table_ids) - 1
+            routes[table_id].append(Route(True, host, 128, target() if last else link_to(table_ids[place + 1])))
+            if place:
+                routes[table_id].append(Route(True, host & ~mask(64), 64, target()))
+    return routes
+
+
 def walks():
     rng = random.Random(7)
     builder = TableBuilder()
@@ -467,6 +525,41 @@ def walks():
         for _ in range(3):
             dest = rng.getrandbits(96) << 32 | (host if table_id == hosts_table else rng.getrandbits(32))
             requests.append(handles.request(table_id, False, dest))
+
+    # all eight levels, with every prefix length of a stride 4 node
+    deep_table = 34
+    items, base, deep, skipped = eight_level_routes(rng, hop)
+    builder.add_table(deep_table, items)
+    for index in range(16):
+        requests.append(handles.request(deep_table, False, base | index << 8 | rng.getrandbits(8)))
+    for value in range(16):
+        requests.append(handles.request(deep_table, False, deep | value))
+    requests.append(handles.request(deep_table, False, skipped))
+    requests.append(handles.request(deep_table, False, skipped | 1))
+    for bit in range(2, 8):
+        requests.append(handles.request(deep_table, False, skipped ^ 1 << bit))
+
+    # skips of 62 to 64 bits on level 2
+    skip_table = 35
+    items, bases = long_skip_routes(rng, hop)
+    builder.add_table(skip_table, items)
+    for item in items:
+        requests.append(handles.request(skip_table, True, inside(rng, item)))
+    for prefix, length in bases:
+        requests.append(handles.request(skip_table, True, prefix ^ 1 << (127 - length // 2)))
+
+    # IPv6 host routes through three tables, so every key bit is compared
+    # again after a recirculation
+    chain_tables = (36, 37, 38)
+    hosts = [ipv6("2001:db8::") | rng.getrandbits(80) for _ in range(4)]
+    routes = host_chain_routes(rng, chain_tables, hosts, lambda table_id: link(rng, table_id), hop)
+    for table_id in chain_tables:
+        builder.add_table(table_id, routes[table_id])
+    for host in hosts:
+        for table_id in chain_tables[:2]:
+            requests.append(handles.request(table_id, True, host))
+        requests.append(handles.request(chain_tables[0], True, host ^ 1 << rng.randrange(64)))
+        requests.append(handles.request(chain_tables[1], True, host ^ 1 << rng.randrange(64)))
 
     rng.shuffle(requests)
     unchecked = {number for number, request in enumerate(requests)

@@ -197,6 +197,10 @@ module gelada_rru_tb;
   int           apb_resets       = 0;
   real          core_reset_fall  = 0.0;
 
+  // In test mode both reset pins are blocked at their synchronizers, so the
+  // monitors and the source treat them as inactive.
+  bit           resets_blocked   = 1'b0;
+
   // --------------------------------------------------- register shadows
   logic [31:0]  wdata_shadow     [4];
   bit           wdata_held       [4];
@@ -387,7 +391,7 @@ module gelada_rru_tb;
     int stall;
 
     cycle    = cycle + 1;
-    rst_hist = {rst_hist[1:0], rst_n};
+    rst_hist = {rst_hist[1:0], rst_n | resets_blocked};
 
     // A reset sampled two edges ago has passed the two-stage synchronizer, so
     // the ports must be closed from then on
@@ -463,7 +467,7 @@ module gelada_rru_tb;
       src_idx        = src_idx + 1;
       req_count      = req_count + 1;
       total_requests = total_requests + 1;
-      if (rst_n !== 1'b1)
+      if (rst_n !== 1'b1 && !resets_blocked)
         early_accepts = early_accepts + 1;
       gap_left = 0;
       if (source_mode == SOURCE_RANDOM && core_below(100) < source_gap_pct)
@@ -484,7 +488,7 @@ module gelada_rru_tb;
       head_seen  = 1'b0;
     end
 
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && !resets_blocked) begin
       s_req_tvalid <= 1'b0;
     end else if (s_req_tvalid === 1'b1 && !accepted) begin
       s_req_tvalid <= 1'b1;
@@ -512,7 +516,7 @@ module gelada_rru_tb;
   // APB side monitor
   // ====================================================================
   always @(posedge pclk) begin : apb_side
-    presetn_hist = {presetn_hist[1:0], presetn};
+    presetn_hist = {presetn_hist[1:0], presetn | resets_blocked};
     if (apb_checking) begin
       if ($isunknown(pready))
         fail("pready unknown");
@@ -1952,6 +1956,163 @@ module gelada_rru_tb;
     check_counters("after the short core reset sequences");
   endtask
 
+  // -------------------------------------------------------- walk pairs
+  // Pipe 1 takes a new request only when pipe 0 is busy with a recirculated
+  // pass or two requests are offered at once. Each case request is sent twice
+  // in a row and followed by two requests of three passes or more, which keep
+  // both queues busy. The case is sent twice, the second time shifted by one
+  // long request, so that pipe 1 also takes the walks of the case.
+  task automatic plan_add_long(inout int case_next);
+    int tried;
+    tried = 0;
+    while (passes_of(case_expected[case_next + 1]) < 3 && tried < n_requests) begin
+      case_next = (case_next + 1) % n_requests;
+      tried     = tried + 1;
+    end
+    if (tried == n_requests)
+      stop_run("the case holds no request of three passes or more");
+    plan_add(case_requests[case_next + 1], case_expected[case_next + 1], case_next);
+    case_next = (case_next + 1) % n_requests;
+  endtask
+
+  task automatic run_walk_pairs();
+    int base;
+    int count;
+    int long_next;
+    set_pclk(2.0);
+    load_tables();
+    set_pclk(10.0);
+
+    base      = plan_count;
+    long_next = 0;
+    for (int k = 0; k < 8; k++)
+      plan_add_long(long_next);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        plan_add_long(long_next);
+      for (int i = 0; i < n_requests; i++) begin
+        plan_add(case_requests[i + 1], case_expected[i + 1], i);
+        plan_add(case_requests[i + 1], case_expected[i + 1], i);
+        plan_add_long(long_next);
+        plan_add_long(long_next);
+      end
+    end
+    count = plan_count - base;
+    watchdog_cycles = cycle + 60 * count + 50_000;
+    set_source(SOURCE_FULL, 0, 0);
+    set_sink(1'b1, 100, 0, 0, 0);
+    set_sink(1'b0, 100, 0, 0, 0);
+    run_to(plan_count, 60 * count, "walk pairs");
+    check_counters("after the walk pairs");
+  endtask
+
+  // --------------------------------------------------------- test mode
+  // With test_mode high and scan_en low the reset pins are blocked at their
+  // synchronizers, so pulses on rst_n and presetn must change nothing.
+  task automatic run_test_mode();
+    int          base;
+    int          count;
+    int          pulse_cycles;
+    int          accepted_low;
+    int          words_low;
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+
+    set_pclk(2.0);
+    load_tables();
+    set_pclk(10.0);
+    reg_write(REG_WDATA0 + 12, 32'h7E57_0003);
+    wdata_known = 1'b0;
+
+    base = plan_count;
+    plan_add_case_repeated(1500);
+    count = plan_count - base;
+    watchdog_cycles = cycle + 60 * count + 100_000;
+    set_source(SOURCE_FULL, 0, 0);
+    set_sink(1'b1, 90, 0, 0, 0);
+    set_sink(1'b0, 90, 0, 0, 0);
+    src_limit = plan_count;
+
+    @(negedge clk);
+    test_mode           = 1'b1;
+    resets_blocked      = 1'b1;
+    u_apb.reset_blocked = 1'b1;
+
+    // rst_n pulsed under traffic, with an APB read while it is low
+    wait_accepted(base + count / 3, 60 * count, "traffic before rst_n is pulsed in test mode");
+    pulse_cycles = cycles_for(300.0);
+    fork
+      begin
+        @(negedge clk);
+        rst_n        = 1'b0;
+        accepted_low = src_idx;
+        words_low    = out_idx;
+        repeat (pulse_cycles) @(negedge clk);
+        rst_n        = 1'b1;
+        accepted_low = src_idx - accepted_low;
+        words_low    = out_idx - words_low;
+      end
+      begin
+        u_apb.idle(3);
+        reg_expect(REG_WDATA0 + 12, 32'h7E57_0003, "WDATA3 read while rst_n is low in test mode");
+        checks = checks + 1;
+        if (rst_n !== 1'b0)
+          fail("read while rst_n is low in test mode did not end before rst_n rose");
+      end
+    join
+    note($sformatf("rst_n low for %0d cycles in test mode: %0d requests accepted, %0d words received",
+                   pulse_cycles, accepted_low, words_low));
+    checks = checks + 1;
+    if (2 * accepted_low < pulse_cycles || 2 * words_low < pulse_cycles)
+      fail("traffic slowed while rst_n was low in test mode");
+    run_to(plan_count, 60 * count, "traffic after rst_n was pulsed in test mode");
+    check_counters("after rst_n was pulsed in test mode");
+    reg_expect(REG_WDATA0 + 12, 32'h7E57_0003, "WDATA3 after rst_n was pulsed in test mode");
+
+    // presetn pulsed across one access and through three more
+    u_apb.idle(1);
+    fork
+      begin
+        u_apb.idle(1);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (60) @(negedge pclk);
+        presetn = 1'b1;
+      end
+      begin
+        apb_access(1'b0, REG_CNT_REQ, 32'd0, 4'h0, rdata, err, done);
+        checks = checks + 1;
+        if (!done || err !== 1'b0 || rdata !== 32'(req_count))
+          fail($sformatf("CNT_REQ read across a presetn pulse in test mode: done %b pslverr %b data %0d, expected %0d",
+                         done, err, rdata, req_count));
+        reg_write(REG_WDATA0 + 4, 32'h7E57_0001);
+        reg_expect(REG_WDATA0 + 4, 32'h7E57_0001, "WDATA1 written while presetn is low in test mode");
+        reg_expect(REG_ID, ID_VALUE, "ID read while presetn is low in test mode");
+        checks = checks + 1;
+        if (presetn !== 1'b0)
+          fail("accesses while presetn is low in test mode did not end before presetn rose");
+      end
+    join
+    wdata_known = 1'b0;
+
+    // out of test mode both pins reset again
+    @(negedge clk);
+    test_mode           = 1'b0;
+    resets_blocked      = 1'b0;
+    u_apb.reset_blocked = 1'b0;
+    u_apb.idle(2);
+    pulse_apb_reset(4);
+    @(posedge pclk);
+    reg_expect(REG_ID, ID_VALUE, "ID read after an APB reset that follows test mode");
+    pulse_core_reset(cycles_for(100.0), plan_count, plan_count);
+    wait_core_reset_done();
+    check_reset_values("after a core reset that follows test mode");
+    plan_add_case(0, 40);
+    run_to(plan_count, 20_000, "traffic after test mode");
+    check_counters("after test mode");
+  endtask
+
   // ====================================================================
   // Main sequence
   // ====================================================================
@@ -1959,6 +2120,7 @@ module gelada_rru_tb;
     case (test)
       "workload_mix13", "workload_mix14", "latency", "exceptions", "walks",
       "table_writes", "core_reset", "apb_reset", "short_core_reset": return test;
+      "walk_pairs", "test_mode": return "walks";
       default: return "";
     endcase
   endfunction
@@ -2011,6 +2173,8 @@ module gelada_rru_tb;
       "core_reset":       run_core_reset();
       "apb_reset":        run_apb_reset();
       "short_core_reset": run_short_core_reset();
+      "walk_pairs":       run_walk_pairs();
+      "test_mode":        run_test_mode();
       default:            fail("no run");
     endcase
 

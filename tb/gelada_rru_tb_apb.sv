@@ -24,6 +24,7 @@ module gelada_rru_tb_apb (
   int  start_edge      = 0;
   bit  busy            = 1'b0;
   bit  trace           = 1'b0;
+  bit  reset_blocked   = 1'b0;   // test mode: presetn is ignored by the design
 
   initial trace = $test$plusargs("trace_apb");
 
@@ -45,7 +46,8 @@ module gelada_rru_tb_apb (
 
   // ------------------------------------------------------ one transfer
   // Call at a pclk edge: the setup phase is the cycle that follows. An access
-  // ends early, with done = 0, at the first edge that samples presetn low.
+  // ends early, with done = 0, at the first edge that samples presetn low,
+  // unless the design ignores presetn in test mode.
   task automatic transfer(input  logic        write,
                           input  logic [15:0] addr,
                           input  logic [31:0] data,
@@ -70,11 +72,11 @@ module gelada_rru_tb_apb (
     pstrb   <= write ? strb : 4'd0;
     @(posedge pclk);
 
-    if (presetn === 1'b1) begin
+    if (presetn === 1'b1 || reset_blocked) begin
       penable <= 1'b1;
       forever begin
         @(posedge pclk);
-        if (presetn !== 1'b1)
+        if (presetn !== 1'b1 && !reset_blocked)
           break;
         if (pready === 1'b1) begin
           if ($isunknown(pslverr))
