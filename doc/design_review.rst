@@ -57,7 +57,8 @@ rows. Each of them is fixed in the design.
    * - Under the first respin change, a loop of four-pass requests filled a four-entry recirculation
        queue after four slots given away, and the rule stopped.
      - High
-     - Ten entries a pipe, for the worst burst under the rule and a write token.
+     - Eleven entries a pipe, for the worst burst under the rule and a write token. The plan said
+       ten, and the reference model showed one more is needed with the token.
      - model/throughput.py (peak queue occupancy)
    * - Under the first respin change, admission held the waiting request while both pipes
        recirculated, so no merge saw one when its counter reached eight.

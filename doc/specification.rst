@@ -123,7 +123,7 @@ Admission               rru_admit                1          up to two requests a
                                                             context writes
 Merge                   rru_merge                per pipe   slot choice (write token, queue head, new
                                                             request)
-Recirculation queue     rru_recirc_queue         per pipe   ten passes waiting for their pipe
+Recirculation queue     rru_recirc_queue         per pipe   11 passes waiting for their pipe
 Root stage              rru_root_stage           per pipe   root entry of the table
 Trie level              rru_trie_level           8 per      node read, match, child address
                                                  pipe
@@ -590,15 +590,19 @@ Queue depths
 ------------
 
 The ingress queue has 8 entries. It fills while both pipes recirculate and drains two a cycle
-after. The recirculation queue has 10 entries a pipe, sized for the first respin change. A loop
+after. The recirculation queue has 11 entries a pipe, sized for the first respin change. A loop
 full of four-pass requests recirculates for about 75 cycles. Giving every ninth slot to a new
-request parks a pass each time, and a write token may take one more slot.
+request parks a pass each time, and a write token takes one more slot.
 
-The reference model (model/throughput.py) confirms both depths. At both workload mixes it holds the
-throughput above 0.88 requests a cycle with eight ingress entries. With four-pass requests alone
-under the respin rule the queue peaks at ten. A write token raised at the worst point of that burst
-makes the rule wait a few slots for room, because rule 3 does not let the queue overflow. Figures:
-see runs/README.rst.
+The reference model (model/throughput.py) confirms the ingress depth and corrects the plan's ten
+recirculation entries to 11. At both workload mixes it holds the throughput above 0.88 requests a
+cycle with eight ingress entries (976 and 969 requests per thousand cycles). With four-pass
+requests alone under the respin rule the queue peaks at ten, counting the pass that enters it in
+every cycle of a full loop. A write token raised at the worst point of that burst (the model tries
+every cycle from 0 to 499) raises the peak to 11. With ten entries the rule then waits up to three
+slots for room, because rule 3 does not let the queue overflow, so the depth is 11. The peak
+assumes the 25-cycle loop of section 3.3, which the four-pass latency in simulation confirms
+(75 cycles for three recirculations).
 
 Latency and reorder depth
 -------------------------

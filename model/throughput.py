@@ -14,7 +14,7 @@ RETURN_CYCLES   = 3      # two return registers and the queue write
 LOOP_CYCLES     = PIPE_CYCLES + PASS_END_CYCLES + RETURN_CYCLES
 
 INGRESS_N      = 8
-RECIRC_N       = 10
+RECIRC_N       = 11
 REORDER_N      = 128
 RESPIN_GRANTS  = 8
 NUM_PIPES      = 2

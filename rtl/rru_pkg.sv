@@ -12,7 +12,7 @@ package rru_pkg;
   localparam int PASS_LIMIT   = 4;
   localparam int TRIE_LEVELS  = 8;
   localparam int INGRESS_N    = 8;
-  localparam int RECIRC_N     = 10;
+  localparam int RECIRC_N     = 11;
 
   // ------------------------------------------------------ request word
   localparam int REQ_DEST_LSB   = 0;    // [127:0], IPv4 in [31:0]
