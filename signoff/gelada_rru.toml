@@ -62,6 +62,25 @@ from   = ["u_cfg_sync.access_address*", "u_cfg_sync.access_write*", "u_cfg_sync.
 reason = "The access fields are held in pclk from the rise of the request, and the response is held in clk while the acknowledge is high."
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_exc_tdata[51]", "m_exc_tdata[63]",
+          "m_res_tdata[190]", "m_res_tdata[191]", "m_res_tdata[240]", "m_res_tdata[241]", "m_res_tdata[242]",
+          "m_res_tdata[243]", "m_res_tdata[244]", "m_res_tdata[245]", "m_res_tdata[246]", "m_res_tdata[247]",
+          "m_res_tdata[248]", "m_res_tdata[249]", "m_res_tdata[250]", "m_res_tdata[251]", "m_res_tdata[252]",
+          "m_res_tdata[253]", "m_res_tdata[254]", "m_res_tdata[255]"]
+reason = "Reserved bits of the result and exception words read zero, and bit 3 of the reason code is zero for every code of the base."
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]",
+          "s_req_tdata[185]", "s_req_tdata[186]", "s_req_tdata[187]", "s_req_tdata[188]",
+          "s_req_tdata[189]", "s_req_tdata[190]", "s_req_tdata[191]"]
+reason = "Registers are word aligned, so the byte address bits are ignored, and the request word's reserved bits are not read."
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
@@ -75,3 +94,6 @@ reason = "Scan chains are stitched in the layout. Until then scan_in drives noth
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload_mix13"
+# Tables load with a fast pclk, so power is taken over the traffic alone
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"

@@ -1082,6 +1082,9 @@ module gelada_rru_tb;
     load_tables();
     set_pclk(10.0);
 
+    // power is taken over the traffic alone, with pclk at its own period
+    $display("FIGURE traffic_start_ns %0d", int'($realtime));
+
     base = plan_count;
     plan_add_case_repeated(3000);
     count = plan_count - base;
@@ -1109,6 +1112,7 @@ module gelada_rru_tb;
                    first - base, last - base, accept_cycle[last] - accept_cycle[first],
                    rate_x10 / 10, rate_x10 % 10));
     $display("FIGURE requests_per_kcycle %0d", rate_x10 / 10);
+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
     check_counters("after the workload");
   endtask
 
