@@ -28,7 +28,7 @@ FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
 
-.PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-faults picture timing
+.PHONY: synth floorplan place cts route gds eco layout signoff check-floorplan check-floorplan-faults picture timing
 
 # ---------------------------------------------------------------- stages
 # Each stage starts from the database that the previous one saved.
@@ -51,8 +51,30 @@ cts:
 route:
 	$(FLOW) do-route
 
+# The final report writes the DEF that sign-off reads, and the GDS is
+# merged from it.
 gds:
-	$(FLOW) do-finish
+	$(FLOW) do-finish do-gds
+
+# Timing repair on the routed layout, in place: the final report and the
+# GDS are written again from it. ECO_SPEF_DIR may name a folder of
+# parasitics, one CORNER.spef for each corner, to repair against.
+ECO_SPEF_DIR ?=
+
+eco:
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_eco_input.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(FLOW) do-6_report do-gds
+
+layout:
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) gds
+
+signoff:
+	signoff run signoff/gelada_rru.toml
 
 # ---------------------------------------------------------------- checks
 # The router's database is read back as DEF by the open tools.
@@ -80,6 +102,9 @@ timing:
 	REPORT_ODB=$(STAGE).odb REPORT_SDC=$(STAGE).sdc $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_$(STAGE)
 
+# VIEW=clock draws the clock wiring alone.
+VIEW ?= all
+
 picture: $(RESULTS)/$(STAGE).odb.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$(WORK)/$(FLOW_VARIANT)_$(STAGE).png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$< LAYOUT_VIEW=$(VIEW) LAYOUT_IMAGE=$(WORK)/$(FLOW_VARIANT)_$(STAGE)$(if $(filter-out all,$(VIEW)),_$(VIEW)).png QT_QPA_PLATFORM=offscreen \
 	  $(OPEN_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE)

@@ -50,9 +50,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_enable_tree.tcl
 export TNS_END_PERCENT      = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
 
+# ---------------------------------------------------------------- clock tree
+# The clock structure is built ahead of the tree builder. Timing is
+# repaired after the tree is balanced and the constraints are read again,
+# which needs their path under a name of the flow's own.
+export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(SDC)
+export HOLD_SLACK_MARGIN      = 10
+
 # ---------------------------------------------------------------- routing
-export MIN_ROUTING_LAYER    = M2
-export MAX_ROUTING_LAYER    = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_report.tcl
 
 # ---------------------------------------------------------------- reports
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_timing.tcl

@@ -19,5 +19,11 @@ gui::fit
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# The clock view shows the clock wiring alone over the macros.
+if {[info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "clock"} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+}
 save_image -area $area -width 2400 $::env(LAYOUT_IMAGE)
 exit

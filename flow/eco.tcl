@@ -1,0 +1,87 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed layout
+# ============================================================================
+# The routed layout is repaired in place: new and resized cells are placed
+# beside the old ones, and only the nets whose pins changed or moved are
+# routed again. The result takes the place of the filled layout, so the
+# flow's final report and GDS follow from it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- parasitics
+# Parasitics from ECO_SPEF_DIR where it holds a file for each corner, named
+# after the corner, else the flow's extraction, which the timer sees only
+# once it is read back.
+set spef {}
+foreach corner $::env(CORNERS) {
+  if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/$corner.spef]} {
+    dict set spef $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+}
+if {[dict size $spef] != [llength $::env(CORNERS)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco_input.spef
+  foreach corner $::env(CORNERS) {
+    dict set spef $corner $::env(RESULTS_DIR)/6_eco_input.spef
+  }
+}
+dict for {corner file} $spef {
+  read_spef -corner $corner $file
+}
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+# ---------------------------------------------------------------- repair
+# Cells that stand now are locked, so only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before $inst [list [$inst getMaster] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing_helper
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ---------------------------------------------------------------- routing
+# Every net on a cell that is new, resized or moved loses its wires.
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [dict size $touched] nets routed again."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,22 @@
+# ============================================================================
+# final_timing.tcl  Clock and timing reports on the extracted layout
+# ============================================================================
+# The flow reads the extracted parasitics for one corner only, so they are
+# read again for each.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# The flow's own hold margin at the memories' clock pins is taken off, so
+# slack is reported against the constraints as they stand.
+set memory_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memory_clocks {*}[get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "is_clock"]
+  }
+}
+unset_clock_uncertainty -hold $memory_clocks
+
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] timing_summary.tcl]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
