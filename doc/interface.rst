@@ -46,7 +46,8 @@ scan_out            out  16     clk/pclk  scan chain outputs, tied low in the RT
 ==================  ===  =====  ========  ==========================================================
 
 A scan chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` once the chains are stitched during
-layout. In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
+layout. In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held low. ``scan_out[i]``
+then follows the last flop of chain ``i``, which has no reset, so it is defined only while shifting.
 
 Port timing
 -----------

@@ -143,6 +143,9 @@ module gelada_rru_reset_tb;
       first_unknown = $sformatf("%s at %0.3f ns, %0d cycles after release", name, $realtime, cycles);
   endfunction
 
+  // scan_out is not checked: once the chains are stitched it carries the
+  // last flop of each chain, which is datapath without a reset and is
+  // defined only while shifting.
   always @(negedge clk) begin
     if (core_cycles >= 0)
       core_cycles++;
@@ -154,8 +157,6 @@ module gelada_rru_reset_tb;
         note_unknown("m_res_tvalid", core_cycles);
       if ($isunknown(m_exc_tvalid))
         note_unknown("m_exc_tvalid", core_cycles);
-      if ($isunknown(scan_out[14:0]))
-        note_unknown("scan_out[14:0]", core_cycles);
     end
   end
 
@@ -168,8 +169,6 @@ module gelada_rru_reset_tb;
         note_unknown("pready", apb_cycles);
       if ($isunknown(pslverr))
         note_unknown("pslverr", apb_cycles);
-      if ($isunknown(scan_out[15]))
-        note_unknown("scan_out[15]", apb_cycles);
     end
   end
 
@@ -189,7 +188,7 @@ module gelada_rru_reset_tb;
       $display("FAIL  %s: unknown after release: %s (first %s)", name, names, first_unknown);
       $fatal(1);
     end
-    $display("PASS  %s: 6 control outputs known in %0d clk and %0d pclk cycles from %0d cycles after release", name,
+    $display("PASS  %s: 5 control outputs known in %0d clk and %0d pclk cycles from %0d cycles after release", name,
              core_samples, apb_samples, SETTLE + 1);
     $finish;
   end
