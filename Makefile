@@ -105,6 +105,11 @@ timing:
 # VIEW=clock draws the clock wiring alone.
 VIEW ?= all
 
+# The README's picture of the routed layout
+doc/layout.png: $(RESULTS)/6_final.odb.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/$@ LAYOUT_VIEW=floorplan LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPEN_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_readme
+
 picture: $(RESULTS)/$(STAGE).odb.def
 	LAYOUT_DEF=$< LAYOUT_VIEW=$(VIEW) LAYOUT_IMAGE=$(WORK)/$(FLOW_VARIANT)_$(STAGE)$(if $(filter-out all,$(VIEW)),_$(VIEW)).png QT_QPA_PLATFORM=offscreen \
 	  $(OPEN_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE)

@@ -20,10 +20,20 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# The floorplan view shows cells, macros and the clock wiring without the
+# signal wiring, which covers everything at this size.
+if {[info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "floorplan"} {
+  gui::set_display_controls "Nets/Signal" visible false
+}
+
 # The clock view shows the clock wiring alone over the macros.
 if {[info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "clock"} {
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Instances/StdCells/*" visible false
 }
-save_image -area $area -width 2400 $::env(LAYOUT_IMAGE)
+set width 2400
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -area $area -width $width $::env(LAYOUT_IMAGE)
 exit
