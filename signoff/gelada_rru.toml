@@ -93,7 +93,7 @@ reason = "Scan chains are stitched in the layout. Until then scan_in drives noth
 # Power
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload_mix13"
-# Tables load with a fast pclk, so power is taken over the traffic alone
+# pclk held at its 10 ns period, and power taken over the traffic alone
+workload = "test=workload_mix13 +pclk_ns=10"
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"

@@ -735,8 +735,14 @@ module gelada_rru_tb;
       fail($sformatf("counter %h read %0d under traffic, outside %0d .. %0d", addr, data, count_start, count_end));
   endtask
 
+  // +pclk_ns holds pclk at one period for the whole run, as the power
+  // workload needs; without it tables load with a faster pclk
   task automatic set_pclk(input real period);
-    pclk_half = period / 2.0;
+    real held;
+    if ($value$plusargs("pclk_ns=%f", held))
+      pclk_half = held / 2.0;
+    else
+      pclk_half = period / 2.0;
     u_apb.idle(2);
   endtask
 
