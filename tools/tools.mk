@@ -74,41 +74,132 @@ $(SYNTH_SDC): constraints/gelada_rru.sdc
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
 # ----------------------------------------------------------------------------
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs one level below.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_HINTS   ?= $(SYNTH_DIR)/stages
-EQCHECK_DIR      = $(realpath build)/eqcheck
+# The checker refuses paths through links and inputs in its own folder, so
+# each job runs in the real build folder with its inputs one level below.
+# Only exit code 0 is a pass: a real fault can also end as 2, no answer.
+EQCHECK_NETLIST  ?= $(SYNTH_NETLIST)
+EQCHECK_HINTS    ?= $(SYNTH_DIR)/stages
+EQCHECK_DIR      ?= $(realpath build)/eqcheck
+EQCHECK_BUDGET_S ?= 3600
+
+# Repair and the clock tree bring in RVT cells and SLVT flops. LVT stays
+# first for the units, the memories last.
+EQCHECK_LIBS := \
+	$(filter-out $(ASAP7_LIB_DIR)/fake%,$(SYNTH_LIBS)) \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+	$(filter $(ASAP7_LIB_DIR)/fake%,$(SYNTH_LIBS))
+
+# Scan chains of a layout netlist
+SCAN_OUTPUTS  := scan_out
+SCAN_CONSTANT := scan_en: 0
 
 comma := ,
 space := $() $()
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST)
-	test -d "$(realpath build)"
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
-	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v
-	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/hints
-	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
-		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+# Job file: folder, golden, candidate, then lines special to the job
+eqcheck_job = { \
+	  echo "input_paths:"; \
+	  echo "  - $(2)"; \
+	  echo "  - $(3)"; \
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
-	  echo "hints: ['in/hints']"; \
+	  printf '%s\n' $(4); \
 	  echo "threads: $(SYNTH_THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
-	} > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml
+	} > $(1)/job.yaml
+
+# Run in the job's folder: folder, name of the step
+eqcheck_run = status=0; \
+	( cd $(1) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1 ) || status=$$?; \
+	verdict=$$(grep -o 'Verdict: .*' $(1)/run.log | tail -n 1); \
+	if [ $$status -eq 0 ]; then \
+	  echo "PASS  $(2): $$verdict"; \
+	else \
+	  echo "FAIL  $(2): exit $$status, $${verdict:-no verdict} (see $(1)/run.log)"; exit 1; \
+	fi
+
+# The reference and the synthesized netlist, with every port
+eqcheck_synthesis = \
+	mkdir -p $(1)/in && \
+	cp $(SYNTH_NETLIST) $(1)/in/netlist.v && \
+	cp -r $(EQCHECK_HINTS) $(1)/in/hints && \
+	$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || \
+	  { tail -n 5 $(1)/ref.log; echo "FAIL  reference: gatesyn ref ended with an error"; exit 1; }; \
+	$(call eqcheck_job,$(1),['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/netlist.v'$(comma) 'in/ref.v.boxes'],\
+	  "golden_x: free" "coarse_cells: true" "hints: ['in/hints']"); \
+	$(call eqcheck_run,$(1),synthesis)
+
+# A layout netlist is compared with the synthesized one, which the first job
+# proves equal to the RTL. Taken straight against the RTL, the search found no
+# partners for the registers behind the cloned clock gates and gave no answer.
+# Scan shifts are held off and the chain outputs are taken off both netlists,
+# because the RTL ties them low. Spare cells are kept, since nothing reads them
+# while scan is held off.
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	@test -d "$(realpath build)" || { echo "FAIL  equivalence: no build folder"; exit 1; }
+	@test -s $(EQCHECK_NETLIST) || { echo "FAIL  equivalence: $(EQCHECK_NETLIST) is empty"; exit 1; }
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)
+	@$(call eqcheck_synthesis,$(EQCHECK_DIR)/synthesis)
+ifneq ($(abspath $(EQCHECK_NETLIST)),$(abspath $(SYNTH_NETLIST)))
+	mkdir -p $(EQCHECK_DIR)/layout/in
+	python3 scripts/trim_netlist.py $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --output $(EQCHECK_DIR)/layout/in/synthesis.v
+	python3 scripts/trim_netlist.py $(EQCHECK_NETLIST) --top $(DESIGN_TOP) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --output $(EQCHECK_DIR)/layout/in/netlist.v
+	@$(call eqcheck_job,$(EQCHECK_DIR)/layout,['in/synthesis.v'],['in/netlist.v'],"constants: {$(SCAN_CONSTANT)}"); \
+	$(call eqcheck_run,$(EQCHECK_DIR)/layout,layout)
+endif
+
+# ----------------------------------------------------------------------------
+# Equivalence of the latest netlist
+# ----------------------------------------------------------------------------
+# The routed netlist where the layout has one, else the synthesized one. The
+# netlist is copied first, because a layout run may rewrite it meanwhile.
+ROUTED_NETLIST       = $(LAYOUT_DIR)/6_final.v
+EQUIVALENCE_NETLIST ?= $(or $(wildcard $(ROUTED_NETLIST)),$(SYNTH_NETLIST))
+EQUIVALENCE_DIR      = $(realpath build)/equivalence
+EQUIVALENCE_COPY     = $(if $(filter $(abspath $(SYNTH_NETLIST)),$(abspath $(EQUIVALENCE_NETLIST))),$\
+                         $(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/netlist/$(DESIGN_TOP).v)
+
+.PHONY: equivalence equivalence-fault
+equivalence:
+	@test -s "$(EQUIVALENCE_NETLIST)" || { echo "FAIL  equivalence: $(EQUIVALENCE_NETLIST) is missing"; exit 1; }
+	@test -d "$(realpath build)" || { echo "FAIL  equivalence: no build folder"; exit 1; }
+	mkdir -p $(EQUIVALENCE_DIR)/netlist
+	$(if $(filter $(SYNTH_NETLIST),$(EQUIVALENCE_COPY)),,cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_COPY))
+	@$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(EQUIVALENCE_COPY) EQCHECK_DIR=$(EQUIVALENCE_DIR)/check
+
+# In a copy of the netlist the AND gate before the buffer of m_exc_tvalid
+# becomes an OR. The layout job must find the difference and end with exit 1.
+EQUIVALENCE_FAULT = $(EQUIVALENCE_DIR)/fault
+
+equivalence-fault:
+	@test -s "$(EQUIVALENCE_NETLIST)" || { echo "FAIL  equivalence: $(EQUIVALENCE_NETLIST) is missing"; exit 1; }
+	@test -d "$(realpath build)" || { echo "FAIL  equivalence: no build folder"; exit 1; }
+	rm -rf $(EQUIVALENCE_FAULT)
+	mkdir -p $(EQUIVALENCE_FAULT)
+	perl -0pe '($$net) = /\bBUF\w+ +\S+ +\(\.A\(([^()\s]+)\),\s*\.Y\(m_exc_tvalid\)\);/;' \
+	  -e 's/\bAND(\d)(x\d_ASAP7_75t_[A-Z]+ [^;]*\.Y\(\Q$$net\E\)\);)/OR$$1$$2/ if defined $$net' \
+	  $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_FAULT)/$(DESIGN_TOP).v
+	! diff $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_FAULT)/$(DESIGN_TOP).v || \
+	  { echo "FAIL  equivalence-fault: no AND gate drives the buffer of m_exc_tvalid"; exit 1; }
+	! $(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(EQUIVALENCE_FAULT)/$(DESIGN_TOP).v \
+	  EQCHECK_DIR=$(EQUIVALENCE_FAULT)/check > $(EQUIVALENCE_FAULT)/verdict.txt 2>&1
+	grep -E '^(PASS|FAIL)  ' $(EQUIVALENCE_FAULT)/verdict.txt
+	grep -qE '^FAIL  layout: exit 1, ' $(EQUIVALENCE_FAULT)/verdict.txt
 
 include tools/checks.mk
