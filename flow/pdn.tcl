@@ -30,8 +30,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------- macro grids
 # The macros' supply pins are M4 bars across their full width, joined by
 # M5 straps that meet the core grid's M6.
-define_pdn_grid -name macros -macro -cells {fakeram_.* fakeregfile_.*} -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The register files are half as wide, so at the same pitch they got only
+# three straps a net and their pins dropped 5 mV below the cells beside
+# them. Their straps are twice as dense.
+define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
