@@ -28,7 +28,7 @@ FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
 
-.PHONY: synth floorplan place cts route gds eco layout signoff check-floorplan check-floorplan-faults picture timing
+.PHONY: synth floorplan place cts route gds own-checks eco layout signoff check-floorplan check-floorplan-faults picture timing
 
 # ---------------------------------------------------------------- stages
 # Each stage starts from the database that the previous one saved.
@@ -72,9 +72,25 @@ layout:
 	$(MAKE) cts
 	$(MAKE) route
 	$(MAKE) gds
+	$(MAKE) eco
+
+# The whole sign-off from a clean checkout: synthesis, layout, the sign-off
+# command and the project's own checks on the final layout.
+FINAL_DEF := $(RESULTS)/6_final.def
 
 signoff:
-	signoff run signoff/gelada_rru.toml
+	$(MAKE) synth
+	$(MAKE) layout
+	status=0; signoff run signoff/gelada_rru.toml || status=$$?; \
+	  $(MAKE) own-checks && exit $$status
+
+own-checks:
+	$(MAKE) check-floorplan STAGE=3_place
+	$(MAKE) check-cells CELLS_DEF=$(FINAL_DEF)
+	$(MAKE) check-clock CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) check-scan SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) check-reset-rtl
+	$(MAKE) check-reset-netlist RESET_NETLIST=$(RESULTS)/6_final.v
 
 # ---------------------------------------------------------------- checks
 # The router's database is read back as DEF by the open tools.
@@ -113,3 +129,4 @@ doc/layout.png: $(RESULTS)/6_final.odb.def
 picture: $(RESULTS)/$(STAGE).odb.def
 	LAYOUT_DEF=$< LAYOUT_VIEW=$(VIEW) LAYOUT_IMAGE=$(WORK)/$(FLOW_VARIANT)_$(STAGE)$(if $(filter-out all,$(VIEW)),_$(VIEW)).png QT_QPA_PLATFORM=offscreen \
 	  $(OPEN_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE)
+include ci.mk

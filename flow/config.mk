@@ -69,3 +69,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_report.tcl
 # ---------------------------------------------------------------- reports
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_timing.tcl
+
+# ---------------------------------------------------------------- ECO
+# Setup margin of the repair on the routed layout, in ps
+export ECO_SETUP_MARGIN       = 20

@@ -41,6 +41,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Repair reaches past zero by ECO_SETUP_MARGIN, because the flow's own
+# extraction reads the macro read-data paths up to 15 ps kinder than
+# sign-off's.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper
 
 foreach inst [$block getInsts] {
