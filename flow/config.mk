@@ -72,4 +72,4 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_timing.tcl
 
 # ---------------------------------------------------------------- ECO
 # Setup margin of the repair on the routed layout, in ps
-export ECO_SETUP_MARGIN       = 20
+export ECO_SETUP_MARGIN       = 40

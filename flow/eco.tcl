@@ -43,7 +43,7 @@ remove_fillers
 global_route -start_incremental
 
 # Repair reaches past zero by ECO_SETUP_MARGIN, because the flow's own
-# extraction reads the macro read-data paths up to 15 ps kinder than
+# extraction reads the macro read-data paths up to 25 ps kinder than
 # sign-off's.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper
