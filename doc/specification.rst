@@ -34,8 +34,13 @@ One pipe (merge to recirculation return)                            30,000
 Shared units (ingress to exception output, APB, configuration)      17,000
 Spare cells                                                         1,000
 Total with two pipes                                                about 78,000
-Synthesized total                                                   see runs/README.rst
+Synthesized total (run synth_1 and later)                           55,341
 ==================================================================  ==============
+
+Synthesis gives 29% fewer cells than planned, because each pipe came to about 23,100 cells against
+30,000. ``NUM_PIPES`` stays at 2, the value nearest 78,000, and nothing is padded. The RTL is frozen
+from the first full sign-off on (runs/signoff_3.rst). A later RTL change needs a reason from a report,
+a review or a failing test, given with the change.
 
 The block contains 25 SRAM macros, as listed in section 4.
 
@@ -421,18 +426,29 @@ cannot discard a write that was already acknowledged.
 Floorplan
 =========
 
-The die is a rectangle near 372 um by 186 um, about 2:1, at 63% utilization. Its size is fixed at
-RTL freeze. Data flow west to east. Pipe 0 occupies the north half and pipe 1 the south half. The
-regions along the x axis are given below. Macro sizes come from the abstract views and are
-estimates.
+The plan put the die near 372 um by 186 um at 63% utilization for 78,000 cells. Synthesis gives
+about 55,300 cells, so at 63% the die is narrower. The outline fixed at RTL freeze is given below.
+Utilization counts cells, taps and macros over the core and is 63% when placed. The macro sizes
+come from the abstract views.
+
+==========  ==================  ==============
+Outline     Size (um)           Area (um2)
+==========  ==================  ==============
+Die         340.254 x 186.300   63,389
+Core        337.230 x 183.060   61,733
+==========  ==================  ==============
+
+The die is 1.83 to 1, because the two 84 um trie macros and the strip between them set the height.
+Data flow west to east. Pipe 0 occupies the north half and pipe 1 the south half. The regions along
+the x axis are given below.
 
 ===========================  ===========  =================================================
 Region                       Width (um)   Contents
 ===========================  ===========  =================================================
-West strip                   about 40     ingress, admission, both merges
+West strip                   25           ingress, admission, both merges
 Ten macro columns            10 x 25.7    a logic channel of about 9 um, then the macros
                                           (16.7 um wide) of one memory of both pipes
-East strip                   about 70     pass ends, reorder valid bits, the four register
+East strip                   55           pass ends, reorder valid bits, the four register
                                           files in one column, encapsulation macro,
                                           retirement, output registers
 ===========================  ===========  =================================================

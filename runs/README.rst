@@ -1,0 +1,28 @@
+====
+Runs
+====
+
+Every run of the full-size design that decided something is listed in the
+table below, with a record of its own. Slacks are at SS for setup and at FF
+for hold, in ps. Figures before detailed routing come from the flow's own
+reports with placement or global-route parasitics, and those of a sign-off run
+from the sign-off command's extraction.
+
+===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+Run          Commit     Stage reached    WNS         TNS     Hold     Overflow    DRC    Area
+===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+synth_1      fea814e    synthesis        +8.6 [1]    0       n/a      n/a         n/a    36,070 um2 [2]
+place_1      e4e6b1f    placement        -22.2       -70     n/a      n/a         n/a    63.3% util.
+route_1      6917027    GDS              +35.1       0       +9.2     0           0      66% util.
+signoff_1    6917027    sign-off         +11.0       0       +7.7     0           0      12,569 um2 cells
+signoff_2    ce9932d    sign-off         +27.6       0       +6.4     0           0      12,663 um2 cells
+signoff_3    eb80d6a    sign-off         -1.0        -1.0    +6.7     0           0      12,694 um2 cells
+signoff_4    986837d    sign-off         -1.0        -1.0    +11.0    0           0      12,926 um2 cells
+===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+
+[1] The synthesis tool's own estimate of placed timing.
+[2] Cells and macros, from the synthesis area report.
+
+The records are synth_1.rst, place_1.rst, route_1.rst and signoff_1.rst to
+signoff_4.rst. runs/signoff.csv holds the main figures of the last sign-off
+run, which the sign-off command's record check compares with each later run.
