@@ -32,7 +32,7 @@ the whole sign-off run signoff_4 (runs/signoff_4.rst) on the layout of commit
 | Core skew | at most 60 ps | 35.5 ps (sign-off), 47 ps at SS, 32 at FF | sign-off, clocks; scripts/clock_report.tcl |
 | Outline | near 2:1 at 63% | 340.25 x 186.30 um (1.83:1), 63.6% placed | scripts/check_floorplan.tcl |
 | Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | 6.5% | scripts/cell_report.tcl |
+| SLVT share | at most 32% of cells | 6.1% | scripts/cell_report.tcl |
 | Static IR drop | 3% per rail | VDD 2.84%, VSS 2.65% | sign-off, ir |
 | Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | testbench |
 | Direct hit without contention | at most 40 cycles | 28 | testbench |
