@@ -106,3 +106,7 @@ max = 40
 [[goal]]
 figure = "bench_four_pass_cycles"      # the reorder buffer must cover it
 max = 128
+
+[[goal]]
+figure = "die_area_um2"                # 340.254 x 186.300 um outline, 63% utilization when placed
+max = 63390
