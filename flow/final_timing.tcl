@@ -18,5 +18,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset_clock_uncertainty -hold $memory_clocks
 
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] hold_report.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -22,6 +22,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] hold_cells.tcl]
+
 # ---------------------------------------------------------------- clock balance
 # The tree was balanced on placement estimates. A first global route gives
 # the clock wires their layers and vias, and the heads are balanced again

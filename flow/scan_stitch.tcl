@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl  Sixteen scan chains stitched by placement
+# scan_stitch.tcl  Sixteen scan chains stitched along the clock tree
 # ============================================================================
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -63,6 +63,7 @@ proc through_buffers {net} {
 }
 
 set clock_of_net {}
+set leaf_cache {}
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
@@ -102,24 +103,67 @@ dict for {key pair} $stages {
 utl::report "Scan stitch: [dict size $follower] synchronizer stages kept with the next stage."
 
 # ---------------------------------------------------------------- order
-# Flops are walked in 5 um lanes from west to east, up one lane and down
-# the next. Synchronizer stages are left out of the walk and put back
-# behind the stage that feeds them.
-set lane [expr {5 * $dbu}]
+# Chains follow the clock tree, so that each link joins flops with nearly
+# the same clock arrival: rib by rib from west to east, up one rib and down
+# the next, head by head along the rib, and flop by flop within a head.
+# Flops of other clocks follow their own leaf buffers in the same way.
+# Synchronizer stages are left out of the walk and put back behind the
+# stage that feeds them.
+proc leaf_of {inst} {
+  upvar leaf_cache leaf_cache
+  set net [[$inst findITerm CLK] getNet]
+  set head ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set head [$iterm getInst] }
+  }
+  if {$head eq ""} {
+    return [list 1000 0 0 ""]
+  }
+  if {[dict exists $leaf_cache $head]} {
+    return [dict get $leaf_cache $head]
+  }
+  set rib 1000
+  set driver $head
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set next ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    if {[regexp {^clock_rib_(\d+)_(north|south)_\d+$} [$next getName] -> index]} {
+      set rib $index
+      break
+    }
+    set driver $next
+  }
+  lassign [$head getLocation] x y
+  set key [list $rib $x $y [$head getName]]
+  dict set leaf_cache $head $key
+  return $key
+}
 
 proc walk_order {insts} {
-  upvar lane lane follower follower is_follower is_follower
+  upvar follower follower is_follower is_follower leaf_cache leaf_cache
   set keyed {}
   foreach inst $insts {
     if {[dict exists $is_follower $inst]} continue
+    lassign [leaf_of $inst] rib head_x head_y head
     lassign [$inst getLocation] x y
-    set column [expr {$x / $lane}]
-    set height [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $height $inst]
+    set up [expr {$rib % 2 == 0 ? 1 : -1}]
+    lappend keyed [list $rib [expr {$up * $head_y}] $head_x $head [expr {$up * $y}] $x $inst]
   }
+  set keyed [lsort -integer -index 5 $keyed]
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
   set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    set inst [lindex $entry 2]
+  foreach entry $keyed {
+    set inst [lindex $entry end]
     lappend order $inst
     while {[dict exists $follower $inst]} {
       set inst [dict get $follower $inst]
@@ -155,8 +199,9 @@ if {[dict exists $domain pclk]} {
 }
 
 # ---------------------------------------------------------------- stitch
-# Chain c runs from scan_in[c] to scan_out[c]. The RTL ties scan_out low,
-# and that tie cell goes.
+# Chain c runs from scan_in[c] to scan_out[c].
+regsub {^TAPCELL} $::env(TAP_CELL_NAME) {} flavor
+set port_master [$db findMaster BUFx4$flavor]
 set chain 0
 foreach members $chains {
   if {[llength $members] == 0} {
@@ -182,18 +227,29 @@ foreach members $chains {
     }
   }
 
+  # The tie cell that held scan_out low goes, with any port buffer that
+  # placement put behind it, and the chain's end gets a port buffer of its
+  # own.
   set old [$scan_out getNet]
   $scan_out disconnect
-  if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIELO* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(TIELO|BUF)} $master]} break
+    set input [expr {[string match TIELO* $master] ? "NULL" : [[$driver findITerm A] getNet]}]
+    odb::dbInst_destroy $driver
     odb::dbNet_destroy $old
+    set old $input
   }
-  $scan_out connect $net
+  set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set box [$scan_out getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   utl::report "Scan stitch: chain $chain has [llength $members] flops."
   incr chain
 }
