@@ -11,8 +11,10 @@ set memory_master [$db findMaster BUFx12f$flavor]
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # ---------------------------------------------------------------- memory clock pins
-# Each memory gets a head of its own, on the rib segment whose heads stand
-# nearest its clock pins, so the memories are clocked like the registers.
+# Each memory gets a head of its own, hung from the rib above the segment
+# whose heads stand nearest its clock pins. A memory is then clocked one
+# segment driver early, and the equalizing below brings it to its capture
+# registers with delay cells.
 set segment_heads {}
 foreach net $::clock_rib_nets {
   foreach iterm [$net getITerms] {
@@ -44,7 +46,8 @@ dict for {memory pins} $memories {
   set head [odb::dbInst_create $block $memory_master $name]
   set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
-  [$head findITerm A] connect [lindex $best 1]
+  set segment [driver_of [lindex $best 1]]
+  [$head findITerm A] connect [[$segment findITerm A] getNet]
   [$head findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net

@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 regsub {^TAPCELL} $::env(TAP_CELL_NAME) {} flavor
 set delay_master [$db findMaster BUFx2$flavor]
-set band    20.0
+# The band is just over half a delay cell's 23 ps at the slow corner, so a
+# head that gains or loses one lands inside it.
+set band    12.0
 set margin  30.0
 source [file join [file dirname [info script]] clock_common.tcl]
 
@@ -59,7 +61,8 @@ proc remove_delay {pin} {
 }
 
 # ---------------------------------------------------------------- heads
-# Heads are found below the segment drivers, through any delay cells.
+# Heads are found below the segment drivers, and memory heads below the
+# rib drivers, through any delay cells.
 set ::clock_delays 0
 set segment_of {}
 foreach inst [$block getInsts] {
@@ -67,7 +70,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^clock_delay_(\d+)$} $name -> number]} {
     set ::clock_delays [expr {max($::clock_delays, $number)}]
   }
-  if {![regexp {^clock_rib_\d+_(north|south)_\d+$} $name]} continue
+  if {![regexp {^clock_rib_\d+_(north|south)(_\d+)?$} $name]} continue
   set nets [list [[$inst findITerm Y] getNet]]
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
@@ -77,11 +80,84 @@ foreach inst [$block getInsts] {
       set load [$iterm getInst]
       if {[regexp {^clock_delay_} [$load getName]]} {
         lappend nets [[$load findITerm Y] getNet]
-      } else {
+      } elseif {[regexp {^clock_memory_} [$load getName]] || [regexp {_\d+$} $name]} {
         dict set segment_of $load $inst
       }
     }
   }
+}
+
+# ---------------------------------------------------------------- memory heads
+# A memory is clocked no later than the registers that capture its read
+# data, and at most memory_band earlier, because its clock-to-data time is
+# the longest launch in the read cycle while the address pins have the
+# decode cycle's margin. Capture registers are found by a walk through the
+# logic from the read-data pins.
+set memory_band 20.0
+set memory_lead 2.0
+set capture_of {}
+foreach head [dict keys $segment_of] {
+  if {![regexp {^clock_memory_} [$head getName]]} continue
+  set heads {}
+  set seen {}
+  set nets {}
+  foreach pin [[[clock_output $head] getNet] getITerms] {
+    if {![$pin isInputSignal]} continue
+    foreach iterm [[$pin getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $seen $load]} continue
+      dict set seen $load 1
+      set master [$load getMaster]
+      if {[$master isBlock]} continue
+      if {[$load findITerm GCLK] ne "NULL"} continue
+      set clock [$load findITerm CLK]
+      if {$clock ne "NULL"} {
+        if {[$clock getNet] ne "NULL"} {
+          set driver [driver_of [$clock getNet]]
+          if {$driver ne "" && [dict exists $segment_of $driver]} {
+            dict set heads $driver 1
+          }
+        }
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {[dict size $heads] > 0} {
+    dict set capture_of $head [dict keys $heads]
+  }
+}
+utl::report "Clock equalize: [dict size $capture_of] memories timed against their capture registers."
+
+proc memory_deficit {head arrivals} {
+  upvar capture_of capture_of memory_lead memory_lead
+  set earliest ""
+  foreach capture [dict get $capture_of $head] {
+    if {[dict exists $arrivals $capture]} {
+      set arrival [dict get $arrivals $capture]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    return ""
+  }
+  return [expr {$earliest - $memory_lead - [dict get $arrivals $head]}]
 }
 
 # ---------------------------------------------------------------- rounds
@@ -104,27 +180,63 @@ for {set round 1} {$round <= 10} {incr round} {
     $round $::clock_parasitics [lindex $values 0] [lindex $values end] $target $::clock_delays]
 
   set deficits {}
+  set memory_late 0.0
   dict for {head arrival} $arrivals {
-    dict lappend deficits [dict get $segment_of $head] [list $head [expr {$target - $arrival}]]
+    set deficit [expr {$target - $arrival}]
+    set kind register
+    if {[dict exists $capture_of $head]} {
+      set memory [memory_deficit $head $arrivals]
+      if {$memory ne ""} {
+        set deficit $memory
+        set kind memory
+        set memory_late [expr {max($memory_late, -$deficit - $memory_lead)}]
+      }
+    }
+    dict lappend deficits [dict get $segment_of $head] [list $head $deficit $kind]
   }
+  utl::report [format "Clock equalize round %d: latest memory %.1f ps after its earliest capture register" $round $memory_late]
   if {$routed} {
     global_route -start_incremental
   }
   set changed 0
+  set raise {}
+  set raised {}
   dict for {segment members} $deficits {
     set least [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
-    if {$least > $margin} {
+    if {$least > $margin && [regexp {_\d+_(north|south)_\d+$} [$segment getName]]} {
       add_delay [$segment findITerm A]
       incr changed
       continue
     }
     foreach member $members {
-      lassign $member head deficit
-      if {$deficit > $band} {
+      lassign $member head deficit kind
+      set early [expr {$kind eq "memory" ? $memory_band : $band}]
+      set late  [expr {$kind eq "memory" ? 0.0 : -$band}]
+      if {$deficit > $early} {
         add_delay [clock_input $head]
+        dict set raised $head 1
         incr changed
-      } elseif {$deficit < -$band} {
-        incr changed [remove_delay [clock_input $head]]
+      } elseif {$deficit < $late} {
+        dict set raised $head 1
+        set removed [remove_delay [clock_input $head]]
+        incr changed $removed
+        if {$kind eq "memory" && !$removed} {
+          lappend raise $head
+        }
+      }
+    }
+  }
+
+  # A memory that is late with no delay cell left to take has its earliest
+  # capture heads raised instead, where they are early against the target.
+  foreach memory [lsort -unique $raise] {
+    set limit [expr {[dict get $arrivals $memory] + $memory_lead}]
+    foreach capture [dict get $capture_of $memory] {
+      if {[dict exists $arrivals $capture] && [dict get $arrivals $capture] < $limit &&
+          $target - [dict get $arrivals $capture] > 5.0 && ![dict exists $raised $capture]} {
+        add_delay [clock_input $capture]
+        dict set raised $capture 1
+        incr changed
       }
     }
   }

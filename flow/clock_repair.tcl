@@ -20,8 +20,10 @@ set_clock_uncertainty -hold 15 $memory_clocks
 detailed_placement
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] hold_cells.tcl]
-repair_timing_helper
+# Hold is repaired once, after global routing, where the heads are balanced
+# again on the routes and move by up to a delay cell. Hold buffers put in
+# here would partly serve clock arrivals that no longer stand.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
