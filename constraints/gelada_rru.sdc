@@ -131,6 +131,9 @@ set_port_budget $core $test_budget [get_ports {test_mode scan_en}] {}
 if {$sdc_mode eq "layout"} {
     # Chain 15 shifts on pclk, whose enable is set well ahead of the first shift edge, so only the clk registers time it here
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    # scan_en is constant in the functional mode and switches only in the shift mode's 10 ns period, where the sign-off times it.
+    # The layout keeps its hold checks alone, so that repair does not spend setup on it at the 740 ps period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -58,7 +58,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(SDC)
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 4
 
 # ---------------------------------------------------------------- routing
 export MIN_ROUTING_LAYER     = M2
@@ -71,5 +71,6 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_timing.tcl
 
 # ---------------------------------------------------------------- ECO
-# Setup margin of the repair on the routed layout, in ps
-export ECO_SETUP_MARGIN       = 40
+# Setup margin of the repair on the routed layout, in ps. The flow's final
+# slack lay within 4 ps of sign-off's on the macro read paths (runs/).
+export ECO_SETUP_MARGIN       = 5

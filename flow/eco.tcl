@@ -21,6 +21,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 if {[dict size $spef] != [llength $::env(CORNERS)]} {
+  source [file join [file dirname [info script]] via_resistance.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_eco_input.spef
@@ -42,9 +43,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair reaches past zero by ECO_SETUP_MARGIN, because the flow's own
-# extraction reads the macro read-data paths up to 25 ps kinder than
-# sign-off's.
+source [file join [file dirname [info script]] hold_cells.tcl]
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper
 
