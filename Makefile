@@ -130,3 +130,5 @@ picture: $(RESULTS)/$(STAGE).odb.def
 	LAYOUT_DEF=$< LAYOUT_VIEW=$(VIEW) LAYOUT_IMAGE=$(WORK)/$(FLOW_VARIANT)_$(STAGE)$(if $(filter-out all,$(VIEW)),_$(VIEW)).png QT_QPA_PLATFORM=offscreen \
 	  $(OPEN_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE)
 include ci.mk
+include flow/views.mk
+include flow/respin_checks.mk

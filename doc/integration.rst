@@ -1,0 +1,334 @@
+======================
+Gelada-RRU Integration
+======================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Gelada-RRU is the VPC route resolution unit of the DPU. It takes requests from the parser on a
+192-bit AXI4-Stream, sends results to the packet editor on a 256-bit AXI4-Stream and exceptions to
+the slow path on a 64-bit stream, and has its tables written over APB. It is one flat hard block,
+``gelada_rru``, in ASAP7, 340.254 um wide and 186.300 um tall, with 25 SRAM macros inside.
+
+This document gives what the chip needs to place, clock, feed and time the block. The ports and
+their protocols are specified in doc/interface.rst, and the design in doc/specification.rst.
+
+
+Pins
+====
+
+Sides and layers
+----------------
+
+Data flow west to east, and the slow pins gather at the centre of the south edge. The sides are
+summarized below.
+
+=====================================================  =====  =====  ==========================
+Ports                                                  Side   Layer  Position
+=====================================================  =====  =====  ==========================
+Request stream ``s_req_*``                             west   M4     spread over the edge
+Result and exception streams ``m_res_*``, ``m_exc_*``  east   M4     middle of the edge
+``clk``, ``rst_n``                                     south  M5     within 1 um of the centre
+APB, ``pclk``, ``presetn``, test and scan              south  M5     within 45 um of the centre
+=====================================================  =====  =====  ==========================
+
+No pin lies on the north edge. Signals inside the block route on M2 to M7, and the supplies on M9.
+
+Pin table
+---------
+
+Every signal port is listed below, by side and in order along the edge. Positions are pin centres,
+counted from the lower left corner of the block. The table is generated from the routed DEF by
+scripts/views_pins.py (``make views-pins``), and is written again whenever the pins move.
+
+.. begin pin table, written by scripts/views_pins.py
+
+============  ===  =====  =====  =====  ====================
+Port          Dir  Width  Side   Layer  Position (um)
+============  ===  =====  =====  =====  ====================
+s_req_tdata   in   192    west   M4     y 0.780 to 185.484
+s_req_tvalid  in   1      west   M4     y 3.948
+s_req_tready  out  1      west   M4     y 37.548
+m_res_tdata   out  256    east   M4     y 34.284 to 105.132
+m_exc_tdata   out  64     east   M4     y 35.436 to 100.044
+m_exc_tvalid  out  1      east   M4     y 49.356
+m_exc_tready  in   1      east   M4     y 50.508
+m_res_tvalid  out  1      east   M4     y 73.164
+m_res_tready  in   1      east   M4     y 73.260
+scan_in       in   16     south  M5     x 125.196 to 206.508
+scan_out      out  16     south  M5     x 125.772 to 205.836
+paddr         in   16     south  M5     x 126.252 to 215.052
+scan_en       in   1      south  M5     x 131.244
+clk           in   1      south  M5     x 170.988
+rst_n         in   1      south  M5     x 171.084
+test_mode     in   1      south  M5     x 205.068
+pwrite        in   1      south  M5     x 206.604
+pwdata        in   32     south  M5     x 206.700 to 210.732
+pclk          in   1      south  M5     x 207.948
+presetn       in   1      south  M5     x 208.812
+pstrb         in   4      south  M5     x 210.828 to 211.212
+pslverr       out  1      south  M5     x 211.308
+psel          in   1      south  M5     x 211.404
+pready        out  1      south  M5     x 211.500
+prdata        out  32     south  M5     x 211.596 to 214.572
+penable       in   1      south  M5     x 214.668
+============  ===  =====  =====  =====  ====================
+
+.. end pin table
+
+The bits of a bus are not in bit order along the edge. The LEF abstract gives the place of each bit.
+
+
+Clocks
+======
+
+Clocks and modes
+----------------
+
+The block has two clocks, which are asynchronous to each other. Their periods in the two modes are
+given below.
+
+=====  =====================  ==================  ==================
+Clock  Use                    func                shift
+=====  =====================  ==================  ==================
+clk    core                   740 ps (1.35 GHz)   10 ns (100 MHz)
+pclk   APB, scan chain 15     10 ns (100 MHz)     10 ns (100 MHz)
+=====  =====================  ==================  ==================
+
+Both clocks are timed with 25 ps of setup and 10 ps of hold uncertainty. Every path between them
+is bounded by 740 ps and has no hold check, so the top needs no relation between them.
+
+Clock insertion delay
+---------------------
+
+The port budgets of section 4 count from the mean clock arrival at the block's registers, not from
+the ``clk`` pin. The parser and the packet editor must therefore be clocked at the time at which
+``clk`` reaches the registers inside the block. The top delivers ``clk`` to the block's pin earlier
+than to the parser and the editor by the block's insertion delay. The figures to balance against
+are given below, from the latest sign-off record that carries them. They are replaced when a later
+sign-off run is recorded.
+
+=========================================================  ==========  ==========================
+Figure                                                     Value       Run
+=========================================================  ==========  ==========================
+Clock latency at SS                                        303 ps      signoff_4
+Clock skew                                                 35.5 ps     signoff_4
+Spread of the port registers about the mean arrival        12.4 ps     signoff_4
+=========================================================  ==========  ==========================
+
+Each timing model carries the insertion delay of its own corner as the clock tree path of ``clk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so the top's tree builder can balance against
+the block at every corner.
+
+
+Port budgets
+============
+
+Each port has the external delay below, counted from the mean clock arrival at the block's
+registers. The figures are those of constraints/gelada_rru.sdc and are held by the sign-off limits.
+An input may arrive as late as its delay after the clock edge, and an output is valid by its delay
+before the next edge. Minimum delays are 0, so the top must hold an input until the mean clock
+arrival and may see an output change from that arrival on.
+
+===================================================================  ===  =====  =========  ==========  =========
+Ports                                                                Dir  Clock  func (ps)  shift (ps)  Load (fF)
+===================================================================  ===  =====  =========  ==========  =========
+``s_req_tvalid``, ``s_req_tdata``                                    in   clk    300        4,000
+``s_req_tready``                                                     out  clk    300        4,000       3
+``m_res_tready``                                                     in   clk    370        4,000
+``m_res_tvalid``, ``m_res_tdata``                                    out  clk    370        4,000       10
+``m_exc_tready``                                                     in   clk    330        4,000
+``m_exc_tvalid``, ``m_exc_tdata``                                    out  clk    330        4,000       10
+``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``  in   pclk   4,500      4,500
+``prdata``, ``pready``, ``pslverr``                                  out  pclk   4,500      4,500       5
+``scan_in[14:0]``, ``test_mode``, ``scan_en``                        in   clk    300        4,000
+``scan_out[14:0]``                                                   out  clk    300        4,000       5
+``scan_in[15]``                                                      in   pclk   300        4,000
+``scan_out[15]``                                                     out  pclk   300        4,000       5
+===================================================================  ===  =====  =========  ==========  =========
+
+The block was closed with ``clk`` and ``pclk`` driven by a ``BUFx4_ASAP7_75t_L`` and every other
+input by a ``BUFx2_ASAP7_75t_L``. ``rst_n`` and ``presetn`` have no budget against a clock. Each
+enters a two-stage synchronizer, and its delay to it is bounded by 740 ps without clock latency.
+
+
+Resets and APB
+==============
+
+The rules below are those that the top must keep. doc/interface.rst gives them in full, with the
+outcome of every reset in mid-traffic.
+
+1. ``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and asynchronous,
+   and each passes a two-stage synchronizer of its own clock.
+2. The block has no asynchronous reset, so a reset takes effect only while its clock runs. Each
+   reset must stay low for at least two cycles of its running clock.
+3. The core enters reset two ``clk`` edges after ``rst_n`` falls, and ``s_req_tready``,
+   ``m_res_tvalid`` and ``m_exc_tvalid`` fall at that edge. They can rise three ``clk`` edges after
+   ``rst_n`` rises. ``pready`` behaves alike on ``pclk`` for ``presetn``.
+4. A core reset discards every request in flight and keeps the table contents. Software repeats the
+   table writes that ended with an error or shortly before the reset.
+5. The APB port is an APB4 slave. Every access crosses to ``clk`` and back, so ``pready`` stays low
+   for a number of wait states that the master must accept, whatever it is. ``paddr[1:0]`` is
+   ignored.
+6. An access ends with ``pslverr`` for an address outside the map, a write to a read-only register,
+   a ``WCMD`` write with memory 11 to 15, and an access begun or cut while the core is in reset.
+7. In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held low. ``test_mode`` high
+   blocks both reset inputs.
+
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply, VDD, and its ground, VSS, both at the kit's core voltage. Their pins are
+the M9 straps of the block's grid, listed below. The table is generated with the pin table of
+section 2.2.
+
+.. begin supply table, written by scripts/views_pins.py
+
+===  ======  =====  ======  ==========  ==========  ================  ================
+Net  Use     Layer  Straps  Width (um)  Pitch (um)  Strap x (um)      Strap y (um)
+===  ======  =====  ======  ==========  ==========  ================  ================
+VDD  power   M9     16      1.600       21.600      8.712 to 332.712  1.611 to 184.689
+VSS  ground  M9     16      1.600       21.600      5.512 to 329.512  1.611 to 184.689
+===  ======  =====  ======  ==========  ==========  ================  ================
+
+.. end supply table
+
+Grid and feed
+-------------
+
+The grid runs from the standard-cell rails on M1 and M2 through straps on M5, M6 and M7 to the
+power-only straps on M8 and M9 (flow/pdn.tcl). The macros' M4 supply bars join it through M5
+straps of their own. The supplies enter at the M9 straps alone.
+
+The abstract blocks every layer from M1 to M9 over the whole outline. No top-level wire crosses the
+block, and the top joins the supplies from above the M9 straps.
+
+IR drop
+-------
+
+The static drop of run signoff_4 is given below, against the limit of 3% of the supply on each
+rail. The sign-off fed each net over all its M9 pins, at the power of the
+workload at TT (228.5 mW). The macros were counted at the power that the specification
+assumes for them.
+
+====  =======  =====
+Net   Drop     Limit
+====  =======  =====
+VDD   2.84%    3%
+VSS   2.65%    3%
+====  =======  =====
+
+These figures are the block's own drop, from its M9 pins to its cells, and the drop of the chip's
+grid comes on top. A top that feeds the straps at a few points, such as bumps, sees more drop
+inside the block than this run and must analyse the block with those points.
+
+
+Views
+=====
+
+Building the views
+------------------
+
+The views of a routed layout are written by ``make views`` into build/views/base/, and by
+``make views FLOW_VARIANT=respin`` for the respin into build/views/respin/. The target reads the
+layout's results folder, which ``VIEWS_RESULTS`` can name in place of the flow's, and writes its
+logs under build/views/work/. Each timing model is written in a session of its own with only that
+corner's libraries loaded.
+
+The target then checks the views and fails on any miss. Every file must be present and not empty.
+Each model, the LEF abstract and the netlist must hold exactly the ports of the routed DEF, with
+their directions. Each model must be of its corner's supply voltage, and the late clock-to-output
+of ``m_res_tvalid`` (10 fF, ideal clock edge) must exceed the clock insertion, stay within the
+740 ps period, and fall from SS through TT to FF. ``make views-check-faults`` shows each check
+failing on a folder with the SS and FF models swapped, a port renamed and a file missing.
+
+Files
+-----
+
+The files of a views folder are listed below.
+
+=========================  ======================================================================
+File                       Contents
+=========================  ======================================================================
+gelada_rru.gds             layout, a copy of the flow's final GDS
+gelada_rru.lef             LEF abstract of the block, with every layer blocked over the outline
+gelada_rru.v               routed netlist, without physical cells
+gelada_rru_ss.lib          timing model at SS (0.63 V, 100 C)
+gelada_rru_tt.lib          timing model at TT (0.70 V, 25 C)
+gelada_rru_ff.lib          timing model at FF (0.77 V, 0 C)
+gelada_rru_ss.spef         parasitics for SS
+gelada_rru_tt.spef         parasitics for TT
+gelada_rru_ff.spef         parasitics for FF
+gelada_rru_func.sdc        constraints of the func mode, as the sign-off reads them
+gelada_rru_shift.sdc       constraints of the shift mode, as the sign-off reads them
+=========================  ======================================================================
+
+The kit's extraction rules hold one model, so the three SPEF files come from the same extraction
+and differ only in the last digit of a few values. The mode constraints are written out flat after
+the files in constraints/ are read on the layout, with each port budget tied to the register whose
+clock arrival is nearest the mean at SS.
+
+Timing models
+-------------
+
+The models are extracted in the func mode, with ``test_mode`` and ``scan_en`` held low. They are
+written from the func constraints without the port drivers, because a model counts the clock port's
+driver into every arc, and the top times its own drivers. The models carry the block's delays
+without the block's on-chip variation derate of 5%, and the top's derate applies to the block as
+to any cell. This was seen on the base layout, where the model's clock-to-output of
+``m_res_tvalid`` at SS matches the path's arrival with the derate taken off, within 1 ps.
+
+The models leave out the path exceptions that name an end point, which are the 740 ps bounds
+between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc depends
+on them. ``test_mode`` and ``scan_en``, which the func mode holds, and the unread inputs and
+constant outputs that the sign-off configuration lists carry no arcs.
+
+Views on the macros' abstract models
+------------------------------------
+
+The SRAM macros of the kit have an abstract view and a Liberty view at a typical corner only. The
+views below rest on them.
+
+=========================  ======================================================================
+View                       Dependence on the macros' models
+=========================  ======================================================================
+Timing models at SS, FF    Inside the block, paths through the macros use their typical view
+                           with a 10% derate at every corner. No port arc starts or ends at a
+                           macro, so the arcs themselves hold no macro delay.
+Timing model at TT         Inside the block, the macros' views are of this corner, with the same
+                           10% derate.
+GDS                        The three macro cells are referenced without a layout, because the
+                           kit has none. Their layouts must be merged in before the chip's GDS
+                           is complete, and LVS sees them as black boxes.
+SPEF                       Wires end at the macros' abstract pins. The macros hold no
+                           parasitics of their own.
+Netlist                    The macros are cells without a netlist.
+IR drop (section 6.3)      The macros draw the power that the specification assumes.
+=========================  ======================================================================
+
+The LEF abstract does not rest on them, since it blocks the whole outline.
+
+
+Respin
+======
+
+The respin changes nothing at the ports. Its pins, port widths, word formats, handshakes and
+supplies are those of the base, and its views are built from its own layout with
+``make views FLOW_VARIANT=respin``. Its two changes are internal and made in metal alone.
+
+The first change limits each merge to eight consecutive recirculation grants. It changes only
+which pass takes a pipe slot, and with it the order in which requests finish inside the block,
+which doc/interface.rst leaves free. Words still leave in request order under the same handshakes.
+
+The second change resolves target type 5 as an exception with reason code 4 (``BLACKHOLE``) at
+retirement. At the ports, a request whose final target is of type 5 then leaves on ``m_exc`` with
+the value 4 in the reason field ``m_exc_tdata[51:48]``, where the base sends a result word on
+``m_res`` with type 5. ``CNT_EXC`` then counts that request in place of ``CNT_RES``. The slow path
+must accept the new reason code.

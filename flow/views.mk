@@ -1,0 +1,77 @@
+# ============================================================================
+# views.mk  Hand-off views of a routed layout variant
+# ============================================================================
+VIEWS_RESULTS ?= $(CURDIR)/build/flow/results/asap7/gelada_rru/$(FLOW_VARIANT)
+VIEWS_DIR     ?= $(CURDIR)/build/views/$(FLOW_VARIANT)
+VIEWS_WORK    ?= $(CURDIR)/build/views/work
+VIEWS_OUTPUT  ?= m_res_tvalid
+
+VIEWS_CORNERS := ss tt ff
+VIEWS_FILES   := gelada_rru.gds gelada_rru.lef gelada_rru.v gelada_rru_func.sdc gelada_rru_shift.sdc \
+                 $(foreach corner,$(VIEWS_CORNERS),gelada_rru_$(corner).lib gelada_rru_$(corner).spef)
+
+# The timing models are written from the functional mode without the port
+# drivers. With them, the model counts the clock port's driver into every
+# arc, and the top adds its own driver again.
+VIEWS_SDC = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/gelada_rru_func_undriven.sdc
+
+# Session: corner, model or mode name, constraints
+views_session = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_SDC=$(abspath $(3)) VIEWS_OUTPUT=$(VIEWS_OUTPUT) \
+  $(FLOW) WORK_HOME=$(abspath $(VIEWS_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+  RUN_LOG_NAME_STEM=views_$(2)_$(1)
+
+# Checks of a views folder
+views_check = python3 scripts/views_check.py --views $(1) --def $(VIEWS_RESULTS)/6_final.def \
+  --output $(VIEWS_OUTPUT) $(addprefix --file ,$(VIEWS_FILES))
+
+.PHONY: views views-check views-check-faults views-pins
+
+# ---------------------------------------------------------------- views
+views:
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
+	  test -s $(VIEWS_RESULTS)/$$file || { echo "FAIL  views: $(VIEWS_RESULTS)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(dir $(VIEWS_SDC))
+	{ echo "set sdc_mode func"; grep -v '^set_driving_cell' constraints/gelada_rru.sdc; } > $(VIEWS_SDC)
+	! grep -n 'set_driving_cell' $(VIEWS_SDC)
+	$(call views_session,ss,model,$(VIEWS_SDC))
+	$(call views_session,tt,model,$(VIEWS_SDC))
+	$(call views_session,ff,model,$(VIEWS_SDC))
+	$(call views_session,ss,func,constraints/gelada_rru_func.sdc)
+	$(call views_session,ss,shift,constraints/gelada_rru_shift.sdc)
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/gelada_rru.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/gelada_rru.v
+	$(call views_check,$(VIEWS_DIR))
+
+views-check:
+	$(call views_check,$(VIEWS_DIR))
+
+# ---------------------------------------------------------------- faults
+# The checks must fail on a views folder with the SS and FF models swapped,
+# with a port renamed in the TT model, and with the FF parasitics missing.
+VIEWS_FAULTS = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/faults
+
+views-check-faults:
+	rm -rf $(VIEWS_FAULTS)
+	for fault in swapped port missing; do \
+	  mkdir -p $(VIEWS_FAULTS)/$$fault; \
+	  for file in $(VIEWS_FILES); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_FAULTS)/$$fault/$$file; done; \
+	done
+	ln -sf $(abspath $(VIEWS_DIR))/gelada_rru_ff.lib $(VIEWS_FAULTS)/swapped/gelada_rru_ss.lib
+	ln -sf $(abspath $(VIEWS_DIR))/gelada_rru_ss.lib $(VIEWS_FAULTS)/swapped/gelada_rru_ff.lib
+	rm $(VIEWS_FAULTS)/port/gelada_rru_tt.lib
+	sed 's/pin("s_req_tvalid")/pin("s_req_tvalid_renamed")/' $(VIEWS_DIR)/gelada_rru_tt.lib > $(VIEWS_FAULTS)/port/gelada_rru_tt.lib
+	rm $(VIEWS_FAULTS)/missing/gelada_rru_ff.spef
+	! $(call views_check,$(VIEWS_FAULTS)/swapped) > $(VIEWS_FAULTS)/swapped.log 2>&1
+	grep "^FAIL  views: clock-to-output at SS, TT and FF" $(VIEWS_FAULTS)/swapped.log
+	! $(call views_check,$(VIEWS_FAULTS)/port) > $(VIEWS_FAULTS)/port.log 2>&1
+	grep "^FAIL  views: gelada_rru_tt.lib: missing s_req_tvalid; extra s_req_tvalid_renamed" $(VIEWS_FAULTS)/port.log
+	! $(call views_check,$(VIEWS_FAULTS)/missing) > $(VIEWS_FAULTS)/missing.log 2>&1
+	grep "^FAIL  views: missing or empty: gelada_rru_ff.spef" $(VIEWS_FAULTS)/missing.log
+
+# ---------------------------------------------------------------- document
+# Pin and supply tables
+views-pins:
+	python3 scripts/views_pins.py --def $(VIEWS_RESULTS)/6_final.def --doc doc/integration.rst
