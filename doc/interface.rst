@@ -194,6 +194,14 @@ the phase of the clocks and, for ``WCMD``, on traffic. A testbench must accept a
 states. ``paddr[1:0]`` is ignored. ``prdata`` is valid in the cycle in which ``pready`` is high for a
 read without error. It is not defined when ``pslverr`` is 1.
 
+The block does not need the setup phase. Every cycle in which ``psel`` and ``penable`` are both high
+belongs to an access, except the cycle in which ``pready`` is high, which ends it. An access phase
+with no setup phase before it, with ``psel`` and ``penable`` rising together, is therefore performed
+like any other access and ends with the same ``prdata`` and ``pslverr``. The same holds when
+``psel`` and ``penable`` stay high after ``pready``, and the next cycle then begins a new access
+with the values on the bus. ``paddr``, ``pwrite``, ``pwdata`` and ``pstrb`` must be stable from the
+first cycle of the access phase until ``pready`` is high.
+
 Register map
 ------------
 

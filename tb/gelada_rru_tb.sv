@@ -632,8 +632,10 @@ module gelada_rru_tb;
                             input  logic [3:0]  strb,
                             output logic [31:0] rdata,
                             output logic        err,
-                            output logic        done);
-    u_apb.transfer(write, addr, data, strb, rdata, err, done);
+                            output logic        done,
+                            input  bit          setup = 1'b1,
+                            input  bit          hold  = 1'b0);
+    u_apb.transfer(write, addr, data, strb, rdata, err, done, setup, hold);
   endtask
 
   task automatic reg_write_strb(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb);
@@ -1073,6 +1075,58 @@ module gelada_rru_tb;
       reg_expect_error(1'b1, REG_WCMD, {20'd0, 4'(m), 8'h00});
   endtask
 
+  // access phase without a setup phase, with the outcome of a normal access
+  task automatic direct_expect(input logic        write,
+                               input logic [15:0] addr,
+                               input logic [31:0] data,
+                               input logic [3:0]  strb,
+                               input logic        error,
+                               input logic [31:0] expected,
+                               input string       what,
+                               input bit          hold = 1'b0);
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    apb_access(write, addr, data, strb, rdata, err, done, 1'b0, hold);
+    checks = checks + 1;
+    if (!done)
+      fail($sformatf("%s: access without setup (write %b) to %h did not end", what, write, addr));
+    else if (err !== error)
+      fail($sformatf("%s: access without setup (write %b) to %h ended with pslverr %b, expected %b",
+                     what, write, addr, err, error));
+    else if (!write && !error && rdata !== expected)
+      fail($sformatf("%s: read %h from %h without setup, expected %h", what, rdata, addr, expected));
+  endtask
+
+  // Each access from idle follows one of the other direction, so that pwrite
+  // changes in the cycle in which psel and penable rise.
+  task automatic check_access_without_setup();
+    reg_expect(REG_ID, ID_VALUE, "ID before accesses without setup");
+    u_apb.idle(2);
+    direct_expect(1'b1, REG_WDATA0 + 16'd4, 32'h3C96_A50F, 4'hF, 1'b0, 32'd0, "write from idle");
+    reg_expect(REG_WDATA0 + 16'd4, 32'h3C96_A50F, "WDATA1 after a write without setup");
+    u_apb.idle(2);
+    direct_expect(1'b1, REG_WDATA0 + 16'd8, 32'h7E81_42BD, 4'b0011, 1'b0, 32'd0, "strobed write from idle");
+    reg_expect(REG_WDATA0 + 16'd8, 32'h005A_42BD, "WDATA2 after a strobed write without setup");
+    u_apb.idle(2);
+    direct_expect(1'b1, REG_ID, 32'hFFFF_FFFF, 4'hF, 1'b1, 32'd0, "write to ID from idle");
+    reg_write(REG_WDATA0 + 16'd12, 32'hC3E1_5A0F);
+    u_apb.idle(2);
+    direct_expect(1'b0, REG_WDATA0 + 16'd12, 32'd0, 4'h0, 1'b0, 32'hC3E1_5A0F, "read from idle");
+    reg_write(REG_WDATA0, 32'h0F1E_2D3C);
+    u_apb.idle(2);
+
+    // psel and penable stay high from one access into the next
+    direct_expect(1'b0, 16'h0040, 32'd0, 4'h0, 1'b1, 32'd0, "read outside the map from idle", 1'b1);
+    direct_expect(1'b1, REG_WDATA0, 32'h9669_C33C, 4'hF, 1'b0, 32'd0, "write after a read", 1'b1);
+    direct_expect(1'b0, REG_WDATA0, 32'd0, 4'h0, 1'b0, 32'h9669_C33C, "read after a write", 1'b1);
+    direct_expect(1'b0, REG_ID, 32'd0, 4'h0, 1'b0, ID_VALUE, "read after a read", 1'b1);
+    direct_expect(1'b1, REG_WDATA0 + 16'd4, 32'h1234_ABCD, 4'b1100, 1'b0, 32'd0, "strobed write after a read");
+    u_apb.idle(2);
+    reg_expect(REG_WDATA0 + 16'd4, 32'h1234_A50F, "WDATA1 after a write that followed a read");
+    wdata_known = 1'b0;
+  endtask
+
   // ====================================================================
   // Runs
   // ====================================================================
@@ -1130,6 +1184,7 @@ module gelada_rru_tb;
     load_tables();
     set_pclk(10.0);
     check_register_map();
+    check_access_without_setup();
 
     base = plan_count;
     plan_add_case(0, n_requests);

@@ -48,13 +48,20 @@ module gelada_rru_tb_apb (
   // Call at a pclk edge: the setup phase is the cycle that follows. An access
   // ends early, with done = 0, at the first edge that samples presetn low,
   // unless the design ignores presetn in test mode.
+  // With setup = 0 the access phase begins at the next falling edge, with no
+  // setup phase. Driven there, the change reaches the design at the following
+  // rising edge in every simulator; Verilator lets the design see a change
+  // made at a rising edge already at that edge. With hold = 1, psel and
+  // penable stay high after the access for a next one without setup.
   task automatic transfer(input  logic        write,
                           input  logic [15:0] addr,
                           input  logic [31:0] data,
                           input  logic [3:0]  strb,
                           output logic [31:0] rdata,
                           output logic        err,
-                          output logic        done);
+                          output logic        done,
+                          input  bit          setup = 1'b1,
+                          input  bit          hold  = 1'b0);
     int waited;
     busy       = 1'b1;
     start_edge = edges;
@@ -64,13 +71,16 @@ module gelada_rru_tb_apb (
     done       = 1'b0;
     waited     = 0;
 
+    if (!setup)
+      @(negedge pclk);
     psel    <= 1'b1;
-    penable <= 1'b0;
+    penable <= !setup;
     pwrite  <= write;
     paddr   <= addr;
     pwdata  <= write ? data : 32'd0;
     pstrb   <= write ? strb : 4'd0;
-    @(posedge pclk);
+    if (setup)
+      @(posedge pclk);
 
     if (presetn === 1'b1 || reset_blocked) begin
       penable <= 1'b1;
@@ -99,11 +109,13 @@ module gelada_rru_tb_apb (
     end
 
     if (trace)
-      $display("APB   %0.3f ns: write %b addr %h data %h, edges %0d to %0d, done %b pslverr %b",
-               $realtime, write, addr, write ? data : rdata,
+      $display("APB   %0.3f ns: write %b addr %h data %h, setup %b, edges %0d to %0d, done %b pslverr %b",
+               $realtime, write, addr, write ? data : rdata, setup,
                start_edge, edges, done, err);
-    psel    <= 1'b0;
-    penable <= 1'b0;
+    if (!hold || !done) begin
+      psel    <= 1'b0;
+      penable <= 1'b0;
+    end
     busy     = 1'b0;
   endtask
 
