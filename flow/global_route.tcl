@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment M6-M7 0.15
 set rule_name [expr {[info exists ::env(CLOCK_RULE)] ? $::env(CLOCK_RULE) : "clock_spaced"}]
 create_ndr -name $rule_name -spacing {M6:M7 *2}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clock_(hub|feed|rib_\d+_(north|south))$} [$inst getName]]} {
+  if {[regexp {^clock_(hub|feed(_\d+)*|rib_\d+_(north|south))$} [$inst getName]]} {
     assign_ndr -ndr $rule_name -net [[[$inst findITerm Y] getNet] getName]
   }
 }
