@@ -6,7 +6,38 @@
 # port, or any other register or gate input (functional).
 set block [ord::get_db_block]
 
-set classes {scan 0 memory 0 port 0 functional 0}
+# Functional endpoints are told apart by what drives the chain of hold
+# buffers: a register on the same clock head as the endpoint, a register
+# under another head, or logic.
+proc functional_kind {buffer endpoint} {
+  set driver ""
+  set inst $buffer
+  while {$driver eq ""} {
+    set net [[$inst findITerm A] getNet]
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source $iterm }
+    }
+    if {$source eq ""} {
+      return functional_logic
+    }
+    set inst [$source getInst]
+    if {![regexp {^hold\d+$} [$inst getName]]} {
+      set driver $inst
+    }
+  }
+  set launch [$driver findITerm CLK]
+  set capture [[$endpoint getInst] findITerm CLK]
+  if {$launch eq "NULL" || [$driver findITerm GCLK] ne "NULL"} {
+    return functional_logic
+  }
+  if {$capture ne "NULL" && [$launch getNet] eq [$capture getNet]} {
+    return functional_same_head
+  }
+  return functional_other_head
+}
+
+set classes {scan 0 memory 0 port 0 functional_same_head 0 functional_other_head 0 functional_logic 0}
 set buffers 0
 set flops 0
 foreach inst [$block getInsts] {
@@ -35,18 +66,18 @@ foreach inst [$block getInsts] {
       } elseif {[[$iterm getMTerm] getName] eq "SI"} {
         set class scan
       } else {
-        set class functional
+        set class [functional_kind $inst $iterm]
       }
       if {$class ne ""} break
     }
   }
   if {$class eq ""} {
-    set class functional
+    set class functional_logic
   }
   dict incr classes $class
 }
 utl::report [format "Hold buffers: %d for %d flops (one for %.1f flops)" $buffers $flops \
   [expr {$buffers ? double($flops) / $buffers : 0.0}]]
 dict for {class count} $classes {
-  utl::report [format "Hold buffers: %-10s %6d" $class $count]
+  utl::report [format "Hold buffers: %-22s %6d" $class $count]
 }
