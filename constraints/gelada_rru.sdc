@@ -134,6 +134,9 @@ if {$sdc_mode eq "layout"} {
     # scan_en is constant in the functional mode and switches only in the shift mode's 10 ns period, where the sign-off times it.
     # The layout keeps its hold checks alone, so that repair does not spend setup on it at the 740 ps period.
     set_false_path -setup -from [get_ports scan_en]
+    # The respin's grant limit drives each merge's head_first net from a spare flop and gate instead of the queue's head_valid
+    # register. The layout keeps 100 ps of setup slack on every path through the net for them.
+    set_max_delay [expr {$clk_period - 100}] -through [get_nets *u_merge.head_first]
 }
 
 # ----------------------------------------------------------------------------

@@ -475,11 +475,13 @@ Clock structure
 
 ``clk`` enters at the centre of the south edge. A trunk rises to the central strip, and a
 length-matched tree along the strip feeds a rib that runs north and south in each channel on M7.
-Clock wires on M6 and M7 use double-width, double-space rules. Every rib top therefore sees the
-same delay. Clock gates stand at one depth under the ribs, and the tree builder balances the leaves
-under each rib. Rib latencies are equalized with buffers before timing repair. SRAM clock pins hang
-on the register tree. Flops and clock buffers are LVT. ``pclk`` drives the APB side and scan chain
-15 at the south centre.
+Every rib top therefore sees the same delay. On M6 and M7 the trunk, the feed and the ribs keep
+twice the least spacing, 0.064 um, at the least width, 0.032 um. The wires from the ribs' segment
+buffers to the clock gates use the default rule. The clock wires are not widened, because the ASAP7 width table for M6 and M7 steps from
+0.032 um straight to 0.16 um. Clock gates stand at one depth under the ribs, and the tree builder
+balances the leaves under each rib. Rib latencies are equalized with buffers before timing repair.
+SRAM clock pins hang on the register tree. Flops and clock buffers are LVT. ``pclk`` drives the
+APB side and scan chain 15 at the south centre.
 
 The core insertion delay is budgeted as follows.
 
@@ -573,16 +575,27 @@ Respin changes
 
 The respin carries the two changes below, each built from spares alone with no cell added or moved.
 
-1. Each merge counts consecutive recirculation grants. After eight, the next slot goes to a new
-   request if one is offered and the queue has room. Waiting requests are already offered to both
-   merges in the base, so the change alters only each merge's take-new condition. Its counter and
-   compare take about 14 cells a pipe, 28 in all. The merge select keeps at least 100 ps of setup
-   slack in the base for it.
+1. Each merge counts consecutive recirculation grants. A slot that goes to a new request or a
+   write token, or stays idle, ends the run. After eight grants in a row the next slot goes to a
+   new request if one is offered and the queue has room, else to the queue head as before.
+   Waiting requests are already offered to both merges in the base, so the change alters only
+   each merge's take-new condition. A twisted ring of four spare flops and a limit flop count the
+   run. They have no reset, since a reset empties the queue and so ends the run. The change takes
+   13 cells a pipe, 26 in all. The merge select keeps at least 100 ps of setup slack in the base
+   for it.
 2. Target type 5 resolves at retirement as an exception with reason ``REASON_BLACKHOLE`` (4),
-   instead of as a next hop. It takes about 10 cells.
+   instead of as a next hop. The pass end drives bit 2 of the status, which is constant in the
+   base, from the target type. The change takes 5 cells a pipe, 10 in all.
 
-Each change is a patch to a copy of the RTL and a script on the routed base database. Every layer
-below M1 stays identical to the base, which a layer XOR of the two GDS files shows.
+The base keeps the nets that the changes connect to. Each merge holds the wire ``head_first``,
+the queue head's claim on the slot, under ``keep`` and ``dont_touch``, so that no other reader of
+``head_valid`` shares it, and keeps its ``head_pop`` output. The constant register
+``end_status[2]`` stays, since synthesis keeps every register.
+
+Each change is a patch to a copy of the RTL and a script on the routed base database. The patches,
+the gates of each change with their connections, and the proof that the gates equal the patched
+RTL are in eco/ (eco/README.rst). Every layer below M1 stays identical to the base, which a layer
+XOR of the two GDS files shows.
 
 
 Derived sizes and margins

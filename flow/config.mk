@@ -29,7 +29,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 # ---------------------------------------------------------------- floorplan
 export CORE_MARGIN      = 1.5
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)die_area.tcl
-export POST_FLOORPLAN_TCL   = $(FLOW_DIR)scan_swap.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)post_floorplan.tcl
 export IO_CONSTRAINTS       = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)macro_place.tcl
 # The macro placer still runs after the script and puts soft blockages of
@@ -46,7 +46,7 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)first_placement.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export TNS_END_PERCENT      = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
 

@@ -32,50 +32,92 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- group sites
-# A regular grid over the die, with 12 more groups beside the merges, west
-# of the root column, and 12 at retirement, on either side of the register
-# file column. About 1.5% of the cells are spares.
+# A regular grid over the die, with 12 more groups beside the merges and 12
+# at retirement, on either side of the register file column. About 1.5% of
+# the cells are spares.
 set groups    [expr {max(36, round(0.015 * $logic_cells / [llength $group_cells]))}]
 set dense     24
 set regular   [expr {$groups - $dense}]
-set grid_rows [expr {max(2, round(sqrt($regular / 2.0)))}]
-set grid_cols [expr {int(ceil(double($regular) / $grid_rows))}]
-
-set core_x0 [$core xMin]
-set core_y0 [$core yMin]
-set core_dx [$core dx]
-set core_dy [$core dy]
+# The first placement gets the grid and the groups at retirement. The
+# groups beside the merges wait for the full global placement, because the
+# merges settle near the request pins only then.
+set stage [expr {[info exists spare_stage] ? $spare_stage : "grid"}]
 set sites {}
-for {set row 0} {$row < $grid_rows} {incr row} {
-  for {set col 0} {$col < $grid_cols} {incr col} {
-    lappend sites [list [expr {$core_x0 + ($col + 0.5) * $core_dx / $grid_cols}] \
-                        [expr {$core_y0 + ($row + 0.5) * $core_dy / $grid_rows}]]
-  }
-}
+if {$stage eq "grid"} {
+  set grid_rows [expr {max(2, round(sqrt($regular / 2.0)))}]
+  set grid_cols [expr {int(ceil(double($regular) / $grid_rows))}]
 
-set root_x  ""
-set files_x ""
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master eq "fakeram_256x64" && [regexp {[./]u_root[./]} [$inst getName]]} {
-    set root_x [$box xMin]
-  } elseif {$master eq "fakeregfile_128x64"} {
-    set files_x [list [$box xMin] [$box xMax]]
+  set core_x0 [$core xMin]
+  set core_y0 [$core yMin]
+  set core_dx [$core dx]
+  set core_dy [$core dy]
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set col 0} {$col < $grid_cols} {incr col} {
+      lappend sites [list [expr {$core_x0 + ($col + 0.5) * $core_dx / $grid_cols}] \
+                          [expr {$core_y0 + ($row + 0.5) * $core_dy / $grid_rows}]]
+    }
   }
-}
-if {$root_x eq "" || $files_x eq ""} {
-  utl::error FLW 932 "The root and register file macros must be placed before the spare cells."
-}
-set margin [expr {6 * $dbu}]
-foreach fraction {0.08 0.2 0.33 0.67 0.8 0.92} {
-  foreach x [list [expr {$root_x - $margin}] [expr {$root_x - 3 * $margin}]] {
-    lappend sites [list $x [expr {$core_y0 + $fraction * $core_dy}]]
+
+  set files_x ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      set box [$inst getBBox]
+      set files_x [list [$box xMin] [$box xMax]]
+    }
   }
-}
-foreach fraction {0.1 0.25 0.4 0.6 0.75 0.9} {
-  foreach x [list [expr {[lindex $files_x 0] - $margin}] [expr {[lindex $files_x 1] + $margin}]] {
-    lappend sites [list $x [expr {$core_y0 + $fraction * $core_dy}]]
+  if {$files_x eq ""} {
+    utl::error FLW 932 "The register file macros must be placed before the spare cells."
+  }
+
+  set margin [expr {6 * $dbu}]
+  foreach fraction {0.1 0.25 0.4 0.6 0.75 0.9} {
+    foreach x [list [expr {[lindex $files_x 0] - $margin}] [expr {[lindex $files_x 1] + $margin}]] {
+      lappend sites [list $x [expr {$core_y0 + $fraction * $core_dy}]]
+    }
+  }
+  set group 0
+} else {
+  # Six groups ring each merge's slot choice, at the centre of the cells on
+  # its head_first and head_pop nets and of its queue's head_valid and full
+  # registers as the global placement put them, so that a change of the take
+  # condition is wired within a few microns.
+  set merge_cells {}
+  foreach net [$block getNets] {
+    if {[regexp {g_pipe\[(\d+)\]\.u_pipe\.u_merge\.head_(first|pop)$} [string map {\\ ""} [$net getName]]]} {
+      regexp {g_pipe\[(\d+)\]} [string map {\\ ""} [$net getName]] -> pipe
+      foreach iterm [$net getITerms] {
+        dict lappend merge_cells $pipe [$iterm getInst]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {g_pipe\[(\d+)\]\.u_pipe\.u_queue\.(head_valid|full)\$} [string map {\\ ""} [$inst getName]] -> pipe]} {
+      dict lappend merge_cells $pipe $inst
+    }
+  }
+  if {[dict size $merge_cells] != 2} {
+    utl::error FLW 933 "The merges' head_first and head_pop nets and queue registers were not found for both pipes."
+  }
+  set ring [expr {8 * $dbu}]
+  dict for {pipe insts} $merge_cells {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $insts]}]
+    set centre_y [expr {$sum_y / [llength $insts]}]
+    foreach {dx dy} {-1 -1  1 -1  -1 0  1 0  -1 1  1 1} {
+      lappend sites [list [expr {$centre_x + $dx * $ring}] [expr {$centre_y + $dy * $ring}]]
+    }
+  }
+  set group 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      set group [expr {max($group, $number + 1)}]
+    }
   }
 }
 
@@ -124,7 +166,6 @@ proc find_span {row_x0 row_y row_x1 site width target} {
 # ---------------------------------------------------------------- placement
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set group 0
 foreach site $sites {
   lassign $site target_x target_y
   set candidates {}

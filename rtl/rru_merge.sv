@@ -29,6 +29,7 @@ module rru_merge #(
   input  logic [15:0]      head_visited,
   input  logic [127:0]     head_key,
   input  logic             head_v6,
+  (* keep *)
   output logic             head_pop,
 
   // slot to the root stage
@@ -67,7 +68,12 @@ module rru_merge #(
   // take-new condition
   logic slot_free;
 
-  assign slot_free = !tok_valid && !head_valid;
+  // The respin drives head_first from spare gates. The net stays in the
+  // netlist, and no other reader of head_valid may be served from it.
+  (* keep, dont_touch *) logic head_first;
+
+  assign head_first = head_valid;
+  assign slot_free  = !tok_valid && !head_first;
 
   // The token wins, and every other choice follows take, so the condition
   // above is the only line that decides for a new request.
