@@ -477,11 +477,15 @@ Clock structure
 length-matched tree along the strip feeds a rib that runs north and south in each channel on M7.
 Every rib top therefore sees the same delay. On M6 and M7 the trunk, the feed and the ribs keep
 twice the least spacing, 0.064 um, at the least width, 0.032 um. The wires from the ribs' segment
-buffers to the clock gates use the default rule. The clock wires are not widened, because the ASAP7 width table for M6 and M7 steps from
-0.032 um straight to 0.16 um. Clock gates stand at one depth under the ribs, and the tree builder
-balances the leaves under each rib. Rib latencies are equalized with buffers before timing repair.
-SRAM clock pins hang on the register tree. Flops and clock buffers are LVT. ``pclk`` drives the
-APB side and scan chain 15 at the south centre.
+buffers to the clock gates use the default rule. The clock wires are not widened, because the ASAP7
+width table for M6 and M7 steps from 0.032 um straight to 0.16 um. Clock gates stand at one depth
+under the ribs, each cloned for every cluster of up to 20 registers, and every clock head is brought
+within 12 ps of one latency by delay cells before timing repair. Each SRAM has a clock head of its
+own, hung from the rib above the segment nearest its clock pin, one segment buffer earlier than the
+register heads. It is balanced no later than the earliest register that captures its read data and
+at most 20 ps before it, which the read cycle gains and the address and write data pins, with the
+decode cycle's margin, give up. Flops and clock buffers are LVT. ``pclk`` drives the APB side and
+scan chain 15 at the south centre.
 
 The core insertion delay is budgeted as follows.
 
@@ -565,10 +569,13 @@ Spare cells and respin
 Spare cells
 -----------
 
-The base carries about 1,000 spare cells (1.3% of the total) in groups on a grid over the die, with
-denser groups beside each merge and at retirement. Spare flops are scan flops on ungated clock
-leaves and in the scan chains. Spare inputs are tied. The spares are placed and fixed before the
-clock tree is built.
+The base carries 69 groups of 13 spare cells, 897 in all (1.5% of the logic cells). Each group
+holds a tie cell, two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1
+and two scan flops. 45 groups stand on a grid over the die and 12 at retirement, on either side of
+the register file column, from the first placement. The other 12 ring the two merges, placed after
+the full global placement around the cells of each merge's take-new condition. Spare flops are scan
+flops on ungated clock leaves and in the scan chains. Spare inputs are tied to the group's tie cell.
+The spares are fixed before the clock tree is built. doc/spare_cells.rst maps every group.
 
 Respin changes
 --------------
