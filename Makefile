@@ -28,7 +28,8 @@ FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
 
-.PHONY: synth floorplan place cts route gds own-checks eco layout signoff check-floorplan check-floorplan-faults picture timing
+.PHONY: synth floorplan place cts route gds own-checks eco layout signoff check-floorplan check-floorplan-faults picture timing \
+  respin-layout respin-stages respin-build own-checks-layout own-checks-respin
 
 # ---------------------------------------------------------------- stages
 # Each stage starts from the database that the previous one saved.
@@ -74,23 +75,67 @@ layout:
 	$(MAKE) gds
 	$(MAKE) eco
 
-# The whole sign-off from a clean checkout: synthesis, layout, the sign-off
-# command and the project's own checks on the final layout.
+# ---------------------------------------------------------------- respin
+# The respin starts from the base's final layout and changes wiring only.
+# respin1 carries the grant limit alone, respin both changes.
+RESPIN_VARIANT ?= respin
+RESPIN_GATES_respin1 := eco/grant_limit.v
+RESPIN_GATES_respin  := eco/grant_limit.v eco/blackhole.v
+BASE_RESULTS := $(WORK)/results/asap7/gelada_rru/base
+
+respin-layout:
+	$(MAKE) respin-stages FLOW_VARIANT=$(RESPIN_VARIANT)
+
+respin-stages:
+	rm -rf $(RESULTS) $(WORK)/logs/asap7/gelada_rru/$(FLOW_VARIANT) $(WORK)/reports/asap7/gelada_rru/$(FLOW_VARIANT)
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(RESULTS)/
+	RESPIN_PATCHES="$(abspath $(RESPIN_GATES_$(FLOW_VARIANT)))" \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/respin_eco.tcl RUN_LOG_NAME_STEM=6_respin
+	$(FLOW) do-6_report do-gds
+
+# The whole sign-off from a clean checkout: synthesis and layout of the base,
+# the respin's tree, synthesis and metal change, the sign-off command on both
+# configurations, and the project's own checks on both layouts with the
+# layer XOR and the spare-cell map.
 FINAL_DEF := $(RESULTS)/6_final.def
+RESPIN_TREE_DIR := build/respin/$(RESPIN_VARIANT)/tree
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
-	status=0; signoff run signoff/gelada_rru.toml || status=$$?; \
-	  $(MAKE) own-checks && exit $$status
+	$(MAKE) respin-build
+	status=0; \
+	  signoff run signoff/gelada_rru.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	  signoff run signoff/gelada_rru_respin.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) own-checks-respin || status=1; \
+	  exit $$status
+
+respin-build:
+	$(MAKE) respin-tree respin-design respin-synth
+	$(MAKE) respin-layout
 
 own-checks:
 	$(MAKE) check-floorplan STAGE=3_place
+	$(MAKE) check-reset-rtl
+	$(MAKE) own-checks-layout
+
+own-checks-layout:
 	$(MAKE) check-cells CELLS_DEF=$(FINAL_DEF)
 	$(MAKE) check-clock CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) check-scan SCAN_DEF=$(FINAL_DEF)
-	$(MAKE) check-reset-rtl
 	$(MAKE) check-reset-netlist RESET_NETLIST=$(RESULTS)/6_final.v
+
+# The respin keeps the base's placement, so its floorplan is not checked
+# again. Its RTL and layout get the other checks, then the layer XOR against
+# the base and the spare-cell map.
+own-checks-respin:
+	$(MAKE) check-reset-rtl RESET_RTL="$(addprefix $(RESPIN_TREE_DIR)/,$(RTL_FILES))" CHECK_DIR=build/checks/$(RESPIN_VARIANT)
+	$(MAKE) own-checks-layout FLOW_VARIANT=$(RESPIN_VARIANT) CHECK_DIR=build/checks/$(RESPIN_VARIANT)
+	$(MAKE) layer-xor
+	$(MAKE) spare-map
 
 # ---------------------------------------------------------------- checks
 # The router's database is read back as DEF by the open tools.
@@ -132,3 +177,5 @@ picture: $(RESULTS)/$(STAGE).odb.def
 include ci.mk
 include flow/views.mk
 include flow/respin_checks.mk
+include eco/eco.mk
+include tools/respin.mk
