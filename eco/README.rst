@@ -98,8 +98,8 @@ The steps below hold for each pipe. Cell and net names inside the gate modules a
    in place without loads.
 2. Connect the D and QN pins of five spare SDFHx1 cells as eco/grant_limit.v shows. Their CLK,
    SE and SI pins stay on the spare's clock leaf and scan chain, which the module leaves out.
-3. ``head_pop`` gains six loads (four NAND2 inputs and two OAI22 inputs). Timing of the merge
-   select is to be checked after the change.
+3. ``head_pop`` gains six loads (four NAND2 inputs and two OAI22 inputs). The base keeps 100 ps
+   of setup slack through ``head_first`` for the change (runs/merge_slack_1.rst).
 4. Move the D pin of ``u_pass_end.end_status[2]`` from its tie-low net to the output of the
    blackhole's last inverter. The tie cell stays in place.
 
@@ -133,6 +133,8 @@ respin-model            runs the patched model's unit tests in the tree
 respin-bench            runs every bench test of the variant in the tree
 respin-prove            proves each change's gates equal to the patched RTL
 respin-prove-fault      passes only if the proof fails on a wrong gate in each module
+respin-design           writes ``$(RESPIN_DIR)/design.json``, the base's with every source in
+                        the tree and the sign-off run list (twelve runs at most)
 respin                  all of the above
 ======================  ======================================================================
 
@@ -146,9 +148,14 @@ every cycle. The spare cells take their function from the kit's Liberty with sca
 the grant limit, the proof starts from cleared counters, and a second step shows that one cycle
 with the queue empty clears both sides from any state.
 
-The patched bench runs each test under ``gelada_rru_grant_tb``, which runs the top-level bench
-and checks each merge's choice against the rule in every cycle, counts the boundary cases and
-follows the queue fill. The tests of the respin are the following.
+The sign-off runs the patched top-level bench alone, from the ports, with the base's eleven runs
+and one run ``respin``, which runs the grant loop, the boundary cases and (with both changes) the
+blackhole case one after another. At the ports it checks results and order against the reference
+model, and in the grant loop the gap between every two acceptances at ``s_req`` against the
+throughput model's acceptance cycles (tests/cases/grant_limit/accepts.hex). ``make
+respin-bench`` runs each test under ``gelada_rru_grant_tb`` as well, which checks each merge's
+choice against the rule in every cycle, counts the boundary cases and follows the queue fill. The
+tests of the respin are the following.
 
 ==================  ==========================================================================
 Test                Checks
