@@ -114,9 +114,9 @@ sign-off run is recorded.
 =========================================================  ==========  ==========================
 Figure                                                     Value       Run
 =========================================================  ==========  ==========================
-Clock latency at SS                                        303 ps      signoff_4
-Clock skew                                                 35.5 ps     signoff_4
-Spread of the port registers about the mean arrival        12.4 ps     signoff_4
+Clock latency at SS                                        327 ps      signoff_5
+Clock skew                                                 30.7 ps     signoff_5
+Spread of the port registers about the mean arrival        13.9 ps     signoff_5
 =========================================================  ==========  ==========================
 
 Each timing model carries the insertion delay of its own corner as the clock tree path of ``clk``
@@ -213,16 +213,17 @@ block, and the top joins the supplies from above the M9 straps.
 IR drop
 -------
 
-The static drop of run signoff_4 is given below, against the limit of 3% of the supply on each
-rail. The sign-off fed each net over all its M9 pins, at the power of the
-workload at TT (228.5 mW). The macros were counted at the power that the specification
-assumes for them.
+The static drop of run signoff_5 is given below, against the limit of 3% of the supply on each
+rail. The sign-off fed each net over all its M9 pins, at the power of the workload at TT
+(228.2 mW). Each macro was counted at its Liberty power with the specification's per-macro figure
+added, 163.7 mW for the 25 macros, which is far above the specification's own 54.5 mW, so the drop
+is an upper estimate. The respin's drop is the same (run respin_1).
 
 ====  =======  =====
 Net   Drop     Limit
 ====  =======  =====
-VDD   2.84%    3%
-VSS   2.65%    3%
+VDD   2.80%    3%
+VSS   2.64%    3%
 ====  =======  =====
 
 These figures are the block's own drop, from its M9 pins to its cells, and the drop of the chip's

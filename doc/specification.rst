@@ -34,10 +34,10 @@ One pipe (merge to recirculation return)                            30,000
 Shared units (ingress to exception output, APB, configuration)      17,000
 Spare cells                                                         1,000
 Total with two pipes                                                about 78,000
-Synthesized total (run synth_1 and later)                           55,341
+Synthesized total (run signoff_5)                                   55,943
 ==================================================================  ==============
 
-Synthesis gives 29% fewer cells than planned, because each pipe came to about 23,100 cells against
+Synthesis gives 28% fewer cells than planned, because each pipe came to about 23,100 cells against
 30,000. ``NUM_PIPES`` stays at 2, the value nearest 78,000, and nothing is padded. The RTL is frozen
 from the first full sign-off on (runs/signoff_3.rst). A later RTL change needs a reason from a report,
 a review or a failing test, given with the change.
