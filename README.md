@@ -12,64 +12,92 @@ revisit a table or find no route leave on a 64-bit exception stream. Tables
 are written over APB on their own clock.
 
 The block is one flat level, `gelada_rru`, in ASAP7 at 1.35 GHz (740 ps at
-SS, 0.63 V, 100 C), with 25 SRAM macros and about 55,000 cells.
+SS, 0.63 V, 100 C), with 25 SRAM macros and about 56,000 cells. The respin
+adds two functions to the same layout by a metal-only change built from its
+spare cells: the merge grant limit and the blackhole target type.
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the whole sign-off run signoff_4 (runs/signoff_4.rst) on the layout of commit
-986837d, and of the project's own checks on the same layout.
+the whole sign-off runs signoff_5 (base, runs/signoff_5.rst) and
+respin_1 (respin, runs/respin_1.rst), both made by `make signoff`
+from a clean checkout of commit df3b642, and of the project's own checks on
+the same layouts.
 
-| Target | Specification | Result | Measured by |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 740 ps, 25 ps uncertainty | -1.0 ps at 1 of 41,983 endpoints (listed); every other setup item passes | sign-off, slack |
-| Hold at SS, TT and FF | 10 ps uncertainty | +11.0 ps worst, at FF | sign-off, slack |
-| APB clock and scan shift | 100 MHz, asynchronous | met in func and shift | sign-off, slack |
-| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 12.4 ps of the mean arrival | sign-off, sdc and clocks |
-| Core insertion delay | at most 380 ps | 302 ps (sign-off), 324 ps at SS over flops and macro pins | sign-off, clocks; scripts/clock_report.tcl |
-| Core skew | at most 60 ps | 35.5 ps (sign-off), 47 ps at SS, 32 at FF | sign-off, clocks; scripts/clock_report.tcl |
-| Outline | near 2:1 at 63% | 340.25 x 186.30 um (1.83:1), 63.6% placed | scripts/check_floorplan.tcl |
-| Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | 6.1% | scripts/cell_report.tcl |
-| Static IR drop | 3% per rail | VDD 2.84%, VSS 2.65% | sign-off, ir |
-| Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | testbench |
-| Direct hit without contention | at most 40 cycles | 28 | testbench |
-| Four-pass request | within the 128 reorder entries | 103 cycles | testbench |
-| Size | about 78,000 cells, 25 macros | 55,341 cells, 25 macros | synthesis |
-| Scan | full scan, 16 chains, clock gating | 18,847 scan flops on 16 chains, shift simulated; 81 clock gates (1,393 after cloning) | scripts/scan_chains.py and the scan bench |
-| DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | sign-off |
-| Respin by metal only | layer XOR identical below M1 | not started | |
+| Target | Specification | Base | Respin | Measured by |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 740 ps, 25 ps uncertainty | +13.6 ps | +14.1 ps | sign-off, slack |
+| Hold at SS, TT and FF | 10 ps uncertainty | +6.3 ps worst, at FF | +6.3 ps | sign-off, slack |
+| APB clock and scan shift | 100 MHz, asynchronous | met in func and shift | met | sign-off, slack |
+| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 13.9 ps of the mean arrival | met, 14.0 ps | sign-off, sdc and clocks |
+| Core insertion delay | at most 380 ps | 327 ps (sign-off), 343 ps at SS over flops and macro pins | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Core skew | at most 60 ps | 30.7 ps (sign-off), 55 ps at SS over flops and macro pins, 40 at FF | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.8% placed | unchanged (frozen) | scripts/check_floorplan.tcl; sign-off, goals and frozen |
+| Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | unchanged (frozen) | scripts/check_floorplan.tcl |
+| SLVT share | at most 32% of cells | 5.8% | 5.8% | scripts/cell_report.tcl |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.64% | VDD 2.80%, VSS 2.64% | sign-off, ir |
+| Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | 974, 960 | testbench |
+| Direct hit without contention | at most 40 cycles | 28 | 28 | testbench |
+| Four-pass request | within the 128 reorder entries | 103 cycles | 103 cycles | testbench |
+| Size | about 78,000 cells, 25 macros | 55,943 synthesized, 72,736 placed, 25 macros | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
+| Scan | full scan, 16 chains, clock gating | 18,857 scan flops on 16 chains, shift simulated | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
+| DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | sign-off |
+| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | 26 and 10 gates, 36 spares; XOR identical on 40 layers; 66 nets rerouted | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
+| Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | 12 runs, the same | sign-off, bench, coverage, mutants, gatesim |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off and by the project's two-step proof (`make equivalence`, a CI step) | proved by sign-off; the project's own proof gives no answer (pending) | sign-off, equiv and rtl; make equivalence |
 
-Power on the workload is 228 mW (sign-off, power, at TT). Figures on paths
-through the SRAM macros, and the power and IR drop, are estimates, because
-the macros' views are abstract and typical only.
+Power and the IR drop are estimates: the macros' views are abstract and
+typical only, and the sign-off's power analysis adds each macro's Liberty
+power to the specification's per-macro figure (macro power 163.7 mW of
+228.2 mW), so the IR drop figure carries both. Figures on paths through
+the SRAM macros rest on the same views with a 10% derate. The block has one
+level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run (signoff_4) gives
-SIGNOFF OPEN: every check passes but one setup endpoint at SS, which misses by
-1.0 ps and stands in signoff/pending with its cause. The RTL is frozen from
-that run on, with the outline above (doc/specification.rst, section on the
-floorplan).
+Both configurations are signed off. One `make signoff` from a clean
+checkout of commit df3b642 rebuilt the base from synthesis to GDS and the
+respin from its patched RTL to its metal change, and gave SIGNOFF PASS for
+gelada_rru (runs/signoff_5.rst) and for gelada_rru_respin
+(runs/respin_1.rst), with every own check passing on both: floorplan and
+utilization, cells and SLVT share, clock insertion and skew at every corner,
+scan shift through all 16 chains, the four-state reset check, the layer XOR
+and the spare-cell map. The RTL of the base changed after freeze once, to
+keep the merges' take-new nets for the respin (commit 88d13d3, with the slack
+report that called for it, runs/merge_slack_1.rst).
 
-Closed: the RTL and its testbench (eleven runs, 100% line and branch
-coverage, 29 of 30 and 20 of 20 mutants caught), equivalence of the routed
-netlist with the RTL, crossings, gate-level simulation, the layout through
-detailed routing with no router violation, DRC and LVS as far as the kit
-allows, hold at every corner, clock insertion and skew, port budgets, IR drop
-and the own checks (floorplan, cells, clock, scan shift, reset state).
+**Release 1.0** is marked on commit 8043810. On that commit, `signoff run
+--release` gave SIGNOFF PASS for gelada_rru (29 checks passed, the record
+within 2% of runs/signoff.csv) and for gelada_rru_respin (30 passed), on the
+layouts of the clean build above. 8043810 differs from df3b642 in records and
+documents only, so the figures in this README come from df3b642.
+
+Closed since the last sign-off of 986837d, each at its cause (records in
+runs/): the setup miss of the level 4 read path (memory clocks no later than
+their capture registers, runs/memory_clock_1.rst); the flow's correlation
+with sign-off, now within 2 ps (via resistance, scan enable timing,
+runs/correlation_1.rst); hold buffers from 16,682 to 5,714 (scan chains
+stitched along the clock tree, kit hold cells, runs/hold_1.rst); slack and
+spares for the respin at the merges, tried on the routed base before it was
+taken as final (runs/respin_trial_1.rst); the specification's clock wire rule
+(double spacing, since the kit has no double width on M6 and M7); and the
+last surviving mutant (an APB access without a setup phase is now specified
+and tested).
 
 Open:
 
-* Setup at SS on one read-cycle path of trie level 4 in pipe 1, -1.0 ps
-  (runs/signoff_4.rst). It waits for an ECO against the sign-off parasitics.
-* The respin (the eight-grant merge rule and the blackhole target type), its
-  ECO scripts, spare-cell map and layer XOR are not started. The base carries
-  832 spare cells in 64 groups and an 11-entry recirculation queue for it.
-* One mutant survives (rtl/rru_cfg_sync.sv line 46), which only an APB master
-  that skips the setup phase can reach.
+* The project's own equivalence proof of the routed respin against the
+  patched RTL gives no answer: the ten grant-limit spare flops hold the
+  complement of their RTL registers under the spares' names, and the
+  equivalence tool finds no partner for them (signoff/pending,
+  runs/respin_1.rst). The sign-off's equiv and rtl checks pass on the
+  respin. The respin of the first change alone is built and routed but not
+  signed off.
+* Hold buffers stand at one for 3.3 flops, not the one for ten aimed at. What
+  is left comes from the memories' 50 ps input hold and from register paths
+  between clock heads balanced to 12 ps (runs/hold_1.rst).
 * The fakeram macros have abstract, typical-only views, so timing through
   them, power and IR drop are estimates, and LVS sees them as black boxes.
 
@@ -81,22 +109,27 @@ Open:
 | `tb/` | top-level testbench, reset and scan benches, macro models |
 | `model/` | Python reference model, throughput model and case generator |
 | `tests/cases/` | test inputs written by `model/make_cases.py` |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout flow settings and scripts (floorplan, grid, scan, clock tree, routing, ECO) |
-| `scripts/` | own checks: floorplan, cells, clock, scan chains |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `tools/` | the tool layer: commands, synthesis script, tool versions |
-| `doc/` | specification, interface, design review |
+| `constraints/` | SDC for the `func` and `shift` modes, and the layout mode |
+| `flow/` | layout flow settings and scripts (floorplan, grid, spares, scan, clock tree, routing, ECO, respin change, views) |
+| `eco/` | the two respin changes: patches, spare gates, their proofs |
+| `scripts/` | own checks and reports: floorplan, cells, clock, scan chains, layer XOR, spare-cell map, views |
+| `signoff/` | sign-off configurations of base and respin, locked limits, pending items |
+| `tools/` | the tool layer: commands, synthesis script, tool versions (tools/README.rst) |
+| `doc/` | specification, interface, integration notes, design review, spare-cell map |
 | `runs/` | run table and run records |
 
 ## Building and testing
 
 The project needs the installed tools that `tools/README.rst` lists,
-OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), and the
-machine's `signoff` command, which is the project's sign-off.
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), KLayout's
+Python module (`PYTHON_EXE`), and the machine's `signoff` command, which is
+the project's sign-off.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, mutants and coverage, the full-size flow through detailed routing, floorplan and scan checks, early sign-off, equivalence and layout checks |
-| `make synth floorplan place cts route gds` | the layout flow, stage by stage |
-| `make signoff` | the whole sign-off run and the own checks |
+| `make synth floorplan place cts route gds eco` | the base layout flow, stage by stage (`make layout` runs them all) |
+| `make respin-build` | the respin: patched tree, its synthesis, and the metal change on the base's routed layout (`RESPIN_VARIANT=respin1` for the first change alone) |
+| `make signoff` | base and respin from synthesis, the sign-off command on both configurations, and the own checks on both with the layer XOR and the spare-cell map |
+| `make respin-bench respin-prove respin-equivalence` | the respin's grant bench, the proofs of its spare gates, and the equivalence of its routed netlist with the patched RTL |
+| `make views` | hand-off views of the base (`FLOW_VARIANT=respin` for the respin): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
