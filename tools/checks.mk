@@ -69,7 +69,9 @@ check-reset-fault:
 # ----------------------------------------------------------------------------
 # Scan: a pattern through every chain of a stitched netlist
 # ----------------------------------------------------------------------------
-SCAN_DEF     ?= $(LAYOUT_DIR)/3_place.odb.def
+# The chains are stitched along the clock tree's leaves, so the routed layout
+# is the default. A layout from before the tree holds no chains.
+SCAN_DEF     ?= $(LAYOUT_DIR)/6_final.def
 SCAN_NETLIST ?= $(CHECK_DIR)/netlists/$(basename $(notdir $(SCAN_DEF))).v
 SCAN_TAG      = $(basename $(basename $(notdir $(SCAN_NETLIST))))
 SCAN_BENCH   := tb/gelada_rru_scan_tb.sv
