@@ -231,8 +231,9 @@ Each finding is given below with its outcome. No defect was found, and no RTL wa
    * - R5
      - At the limit with the queue full the head takes the slot and the limit stays set. A slot
        goes to a request or a token only with room, so no pass enters a full queue. No test
-       reached a full queue at the limit (grant_boundary counted none), as eco/README.rst states.
-     - No issue. Covered by the gate proof and the overflow proof only.
+       reached a full queue at the limit (grant_boundary counted none), as eco/README.rst stated.
+     - No issue. Covered by the gate proof and the overflow proof, and since by grant_boundary
+       with pclk at the core clock's period (eco/README.rst).
    * - R6
      - A write token keeps its priority, lowers ``head_pop`` in both merges and so ends both runs.
        It enters only with room in every queue. A token in a run delays the waiting request by up

@@ -164,13 +164,25 @@ grant_limit         four-pass requests only: order, results, and the queue peak 
                     after eight of each pipe against the throughput model's prediction in
                     tests/cases/grant_limit/grants.hex
 grant_boundary      runs of seven, eight and nine or more grants, write tokens inside runs, no
-                    request waiting at the limit, and a core reset during a run of eight or more
+                    request waiting at the limit, a core reset during a run of eight or more,
+                    and the queue full at the limit in each pipe
 blackhole           type 5 on each of passes 1 to 4 as reason 4, and types 4, 6 and 7 on each
                     pass as results
 workload_mix13/14   the base workloads, which now fail below 880 requests per kcycle
 ==================  ==========================================================================
 
-No test reaches a full queue at the limit. The throughput model reaches it only with a write token
-every few slots, at the right moment, while a loop fills. Bursts with tokens as fast as APB issued
-them, at pclk periods of 0.5 to 2 ns, did not reach it, so the room term of the rule is checked by
-the proof alone.
+The queue is full at the limit only when a write token, an admitted request and a second token
+park a pass each while a loop fills. grant_boundary reaches this in each pipe with two table
+writes eleven core cycles apart, the first in the slot after an admitted request. APB issues
+commands that close together only with pclk at the core clock's period, far above its 100 MHz
+of operation, so the test runs pclk at that period for these loops alone. Since the crossing sets
+the first token's cycle, each pipe gets eight loops with the first command one cycle later in
+each, and the queue is full at the limit in the fourth. A change of more than about three cycles
+in the loop's latency moves the hit out of the sweep, and ``make respin-bench`` then fails with
+"the queue was never full at the limit". At 100 MHz, commands are at least 27 core cycles apart,
+and the throughput model finds no slot held for want of room with one token or with two tokens
+12 to 39 cycles apart. That the state cannot arise in operation is not proven for all traffic.
+
+The sign-off's bench run has no watch on the merges, so only ``make respin-bench`` requires the
+full queue. With the room term taken out of ``head_first`` in a copy of the patched RTL, the test
+fails in both pipes, where the bench without the full-queue loops passed.
