@@ -130,12 +130,18 @@ own-checks-layout:
 
 # The respin keeps the base's placement, so its floorplan is not checked
 # again. Its RTL and layout get the other checks, then the layer XOR against
-# the base and the spare-cell map.
+# the base, the spare-cell map, the grant bench with the proofs of the spare
+# gates, and the equivalence of the routed netlist with the patched RTL.
 own-checks-respin:
-	$(MAKE) check-reset-rtl RESET_RTL="$(addprefix $(RESPIN_TREE_DIR)/,$(RTL_FILES))" CHECK_DIR=build/checks/$(RESPIN_VARIANT)
-	$(MAKE) own-checks-layout FLOW_VARIANT=$(RESPIN_VARIANT) CHECK_DIR=build/checks/$(RESPIN_VARIANT)
-	$(MAKE) layer-xor
-	$(MAKE) spare-map
+	status=0; \
+	  $(MAKE) check-reset-rtl RESET_RTL="$(addprefix $(RESPIN_TREE_DIR)/,$(RTL_FILES))" \
+	    CHECK_DIR=build/checks/$(RESPIN_VARIANT) || status=1; \
+	  $(MAKE) own-checks-layout FLOW_VARIANT=$(RESPIN_VARIANT) CHECK_DIR=build/checks/$(RESPIN_VARIANT) || status=1; \
+	  $(MAKE) layer-xor || status=1; \
+	  $(MAKE) spare-map || status=1; \
+	  $(MAKE) respin || status=1; \
+	  $(MAKE) respin-equivalence || status=1; \
+	  exit $$status
 
 # ---------------------------------------------------------------- checks
 # The router's database is read back as DEF by the open tools.
