@@ -39,9 +39,9 @@ respin-equivalence: respin-design
 # at D and QN. The third job proves the stand-in equal to the routed netlist
 # register by register, with those flops renamed alone and either polarity
 # allowed. Scan is held off in the last two, as for the base.
-RESPIN_RESULTS := build/flow/results/asap7/$(DESIGN_TOP)/$(RESPIN_VARIANT)
+RESPIN_ROUTED_DIR := build/flow/results/asap7/$(DESIGN_TOP)/$(RESPIN_VARIANT)
 RESPIN_CELLS    = $(wordlist 1,$(words $(RESPIN_GATES_$(RESPIN_VARIANT))),\
-                    $(RESPIN_RESULTS)/eco_cells_change1.txt $(RESPIN_RESULTS)/eco_cells_change2.txt)
+                    $(RESPIN_ROUTED_DIR)/eco_cells_change1.txt $(RESPIN_ROUTED_DIR)/eco_cells_change2.txt)
 
 .PHONY: respin-eqcheck
 respin-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
@@ -75,7 +75,7 @@ respin-equivalence-fault: respin-design
 	rm -rf $(RESPIN_EQUIVALENCE_FAULT)
 	mkdir -p $(RESPIN_EQUIVALENCE_FAULT)
 	@line=$$(grep -E '$(RESPIN_GATE_LINE)' eco/grant_limit.v | grep -n ' pipe0_first_gate ' | cut -d: -f1); \
-	spare=$$(sed -n "$${line:-0}p" $(RESPIN_RESULTS)/eco_cells_change1.txt); \
+	spare=$$(sed -n "$${line:-0}p" $(RESPIN_ROUTED_DIR)/eco_cells_change1.txt); \
 	test -n "$$spare" || { echo "FAIL  respin-equivalence-fault: no spare stands for pipe0_first_gate"; exit 1; }; \
 	echo "respin-equivalence-fault: $$spare becomes an OAI22"; \
 	perl -pe "s/\bAOI22x1(_ASAP7_75t_\w+\s+$$spare\b)/OAI22x1\$$1/" $(RESPIN_ROUTED_NETLIST) \
