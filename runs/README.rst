@@ -20,25 +20,30 @@ signoff_3    eb80d6a    sign-off         -1.0        -1.0    +6.7     0         
 signoff_4    986837d    sign-off         -1.0        -1.0    +11.0    0           0      12,926 um2 cells
 signoff_5    df3b642    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
 respin_1     df3b642    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
+signoff_6    130794a    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
+respin_2     130794a    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
 ===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
 [2] Cells and macros, from the synthesis area report.
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
-signoff_5.rst and respin_1.rst. signoff_5 and respin_1 come from one
-``make signoff`` on a clean checkout (the base as gelada_rru, the respin as
-gelada_rru_respin). runs/signoff.csv holds the main figures of both, which the
+signoff_6.rst, respin_1.rst and respin_2.rst. signoff_5 and respin_1 come
+from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
+respin_2 from one of 130794a, with byte-identical layouts (the base as
+gelada_rru, the respin as gelada_rru_respin). runs/signoff.csv holds the main figures of both, which the
 sign-off command's record check compares with each later run.
 
-The closure of the base is recorded by cause in the records below.
+The closure of the base, by cause, and the proof of the respins are recorded
+in the records below.
 
-=====================  ===================================================
-Record                 Subject
-=====================  ===================================================
-hold_1.rst             hold buffers by class, before and after
-correlation_1.rst      the flow's timing against sign-off's on one path
-memory_clock_1.rst     every memory's clock against its capture registers
-merge_slack_1.rst      setup slack kept for the respin at the merges
-respin_trial_1.rst     both respin changes tried on routed bases
-=====================  ===================================================
+========================  ===================================================
+Record                    Subject
+========================  ===================================================
+hold_1.rst                hold buffers by class, before and after
+correlation_1.rst         the flow's timing against sign-off's on one path
+memory_clock_1.rst        every memory's clock against its capture registers
+merge_slack_1.rst         setup slack kept for the respin at the merges
+respin_trial_1.rst        both respin changes tried on routed bases
+equivalence_respin_1.rst  the routed respins proved equal to their RTL
+========================  ===================================================

@@ -21,10 +21,11 @@ spare cells: the merge grant limit and the blackhole target type.
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the whole sign-off runs signoff_5 (base, runs/signoff_5.rst) and
-respin_1 (respin, runs/respin_1.rst), both made by `make signoff`
-from a clean checkout of commit df3b642, and of the project's own checks on
-the same layouts.
+the whole sign-off runs signoff_6 (base, runs/signoff_6.rst) and
+respin_2 (respin, runs/respin_2.rst), both made by `make signoff`
+from a clean checkout of commit 130794a, and of the project's own checks on
+the same layouts. Both layouts are byte for byte those of signoff_5 and
+respin_1 (commit df3b642), and every recorded figure is the same.
 
 | Target | Specification | Base | Respin | Measured by |
 |---|---|---|---|---|
@@ -45,8 +46,8 @@ the same layouts.
 | Scan | full scan, 16 chains, clock gating | 18,857 scan flops on 16 chains, shift simulated | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | sign-off |
 | Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | 26 and 10 gates, 36 spares; XOR identical on 40 layers; 66 nets rerouted | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
-| Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | 12 runs, the same | sign-off, bench, coverage, mutants, gatesim |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off and by the project's two-step proof (`make equivalence`, a CI step) | proved by sign-off; the project's own proof gives no answer (pending) | sign-off, equiv and rtl; make equivalence |
+| Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | 12 runs, the same; the grant bench's 15 tests under the merge watch, the queue full at the limit in both pipes | sign-off, bench, coverage, mutants, gatesim; make respin |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off and by the project's two-step proof (`make equivalence`, a CI step) | proved by sign-off and by the project's three-job proof, as is the first change alone | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
 
 Power and the IR drop are estimates: the macros' views are abstract and
 typical only, and the sign-off's power analysis adds each macro's Liberty
@@ -58,21 +59,27 @@ level, so flat timing across a hierarchy does not apply to it.
 ## Status
 
 Both configurations are signed off. One `make signoff` from a clean
-checkout of commit df3b642 rebuilt the base from synthesis to GDS and the
+checkout of commit 130794a rebuilt the base from synthesis to GDS and the
 respin from its patched RTL to its metal change, and gave SIGNOFF PASS for
-gelada_rru (runs/signoff_5.rst) and for gelada_rru_respin
-(runs/respin_1.rst), with every own check passing on both: floorplan and
+gelada_rru (runs/signoff_6.rst) and for gelada_rru_respin
+(runs/respin_2.rst). Every own check of the base passed: floorplan and
 utilization, cells and SLVT share, clock insertion and skew at every corner,
-scan shift through all 16 chains, the four-state reset check, the layer XOR
-and the spare-cell map. The RTL of the base changed after freeze once, to
-keep the merges' take-new nets for the respin (commit 88d13d3, with the slack
-report that called for it, runs/merge_slack_1.rst).
+scan shift through all 16 chains and the four-state reset check. The
+respin's own checks in that run passed too, including the grant bench and
+the three-job equivalence proof, except the layer XOR and the spare-cell
+map, which a make variable of the equivalence rules sent to the wrong
+folder. With that fixed (commit 8aa2b1a), the respin's own checks ran again
+on the same layouts and all passed. The RTL of the base changed after
+freeze once, to keep the merges' take-new nets for the respin (commit
+88d13d3, with the slack report that called for it,
+runs/merge_slack_1.rst).
 
 **Release 1.0** is marked on commit 8043810. On that commit, `signoff run
 --release` gave SIGNOFF PASS for gelada_rru (29 checks passed, the record
 within 2% of runs/signoff.csv) and for gelada_rru_respin (30 passed), on the
-layouts of the clean build above. 8043810 differs from df3b642 in records and
-documents only, so the figures in this README come from df3b642.
+layouts of the clean build of df3b642. The later commits change the CI
+steps, the respin's bench and equivalence proof and their records, and
+leave both layouts byte for byte as released.
 
 Closed since the last sign-off of 986837d, each at its cause (records in
 runs/): the setup miss of the level 4 read path (memory clocks no later than
@@ -88,13 +95,13 @@ and tested).
 
 Open:
 
-* The project's own equivalence proof of the routed respin against the
-  patched RTL gives no answer: the ten grant-limit spare flops hold the
-  complement of their RTL registers under the spares' names, and the
-  equivalence tool finds no partner for them (signoff/pending,
-  runs/respin_1.rst). The sign-off's equiv and rtl checks pass on the
-  respin. The respin of the first change alone is built and routed but not
-  signed off.
+* The respin with the first change alone is built, routed and proved equal
+  to its RTL (runs/equivalence_respin_1.rst), but not signed off.
+* The grant bench reaches the queue full at the limit only with the APB
+  clock at the core clock's period, since two table writes must enter
+  eleven cycles apart. At the specified 100 MHz the throughput model finds
+  no such case for this traffic, which is not proven for all traffic
+  (eco/README.rst).
 * Hold buffers stand at one for 3.3 flops, not the one for ten aimed at. What
   is left comes from the memories' 50 ps input hold and from register paths
   between clock heads balanced to 12 ps (runs/hold_1.rst).
@@ -127,9 +134,9 @@ the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants and coverage, the full-size flow through detailed routing, floorplan and scan checks, early sign-off, equivalence and layout checks |
+| `make ci` | the test command: model tests, bench, mutants and coverage, the full-size flow through detailed routing, floorplan and scan checks, early sign-off, equivalence and layout checks, with the bench and the layout checks running beside the other steps |
 | `make synth floorplan place cts route gds eco` | the base layout flow, stage by stage (`make layout` runs them all) |
 | `make respin-build` | the respin: patched tree, its synthesis, and the metal change on the base's routed layout (`RESPIN_VARIANT=respin1` for the first change alone) |
-| `make signoff` | base and respin from synthesis, the sign-off command on both configurations, and the own checks on both with the layer XOR and the spare-cell map |
+| `make signoff` | base and respin from synthesis, the sign-off command on both configurations, and the own checks on both with the layer XOR, the spare-cell map, the grant bench and the respin equivalence |
 | `make respin-bench respin-prove respin-equivalence` | the respin's grant bench, the proofs of its spare gates, and the equivalence of its routed netlist with the patched RTL |
 | `make views` | hand-off views of the base (`FLOW_VARIANT=respin` for the respin): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
