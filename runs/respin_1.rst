@@ -86,3 +86,6 @@ renamed and complemented registers, passed on the respin. The respin with the
 first change alone (``RESPIN_VARIANT=respin1``) was built and routed (26 spares,
 38 nets, flow slack +15.5 ps at SS and +6.4 ps hold at FF) but not signed off,
 and its equivalence was not run.
+
+This section no longer holds: the proof now runs in three jobs and passes on
+this respin and on respin1 (runs/equivalence_respin_1.rst, runs/respin_2.rst).
