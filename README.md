@@ -91,7 +91,10 @@ spares for the respin at the merges, tried on the routed base before it was
 taken as final (runs/respin_trial_1.rst); the specification's clock wire rule
 (double spacing, since the kit has no double width on M6 and M7); and the
 last surviving mutant (an APB access without a setup phase is now specified
-and tested).
+and tested). Closed since release 1.0: the project's own proof of the routed
+respins against their RTL, now in three jobs for the first change alone and
+for both (runs/equivalence_respin_1.rst), and the grant bench's case of the
+queue full at the limit, in both pipes (eco/README.rst).
 
 Open:
 
