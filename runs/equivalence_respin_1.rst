@@ -51,7 +51,9 @@ spares     equivalent, 9 s       equivalent, 8 s
 ``make respin-equivalence-fault RESPIN_VARIANT=respin1`` turns the spare AOI22
 that drives pipe 0's ``head_first`` into an OAI22 in a copy of the routed
 netlist. Its layout job found the difference after 400 s, on a trace of 162
-cycles that reaches the write enable of pipe 0's context memory.
+cycles that reaches the write enable of pipe 0's context memory. The same
+fault in the respin with both changes, run on the clean build after commit
+8aa2b1a, was found after 444 s on a trace of the same length to the same pin.
 
 Before the clean build, the layout job for both changes was also tried by hand
 on copies that an earlier proof run had left in the build folder. Their routed
