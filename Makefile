@@ -185,3 +185,4 @@ include flow/views.mk
 include flow/respin_checks.mk
 include eco/eco.mk
 include tools/respin.mk
+include flow/recovery.mk
