@@ -10,6 +10,9 @@ EQCHECK_EXE  := eqcheck
 SIM_EXE      := poppy
 OPENROAD_EXE := $(or $(shell command -v laypnr),laypnr)
 
+# Settings that the layout flow's repair steps take from the layout tool
+export LAYOUT_TOOL_HOOK := $(CURDIR)/tools/layout_hook.tcl
+
 # ----------------------------------------------------------------------------
 # Design and kit
 # ----------------------------------------------------------------------------
