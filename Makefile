@@ -43,7 +43,8 @@ floorplan:
 	$(FLOW) do-floorplan
 
 place:
-	$(FLOW) do-place do-3_6_place_repair_timing
+	$(FLOW) do-place
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 cts:

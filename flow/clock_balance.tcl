@@ -59,47 +59,12 @@ dict for {memory pins} $memories {
 detailed_placement
 
 # ---------------------------------------------------------------- head sizes
-# One drive strength up or down within the head's own kind of cell.
-proc resize {inst step} {
-  upvar db db
-  set ladders {
-    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-  }
-  set name [[$inst getMaster] getName]
-  foreach ladder $ladders {
-    foreach cell $ladder {
-      if {[string match ${cell}_* $name]} {
-        set index [expr {[lsearch $ladder $cell] + $step}]
-        if {$index < 0 || $index >= [llength $ladder]} {
-          return 0
-        }
-        regsub {^[^_]+} $name [lindex $ladder $index] sized
-        $inst swapMaster [$db findMaster $sized]
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc head_slew {net} {
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-    }
-  }
-  return $slew
-}
-
 # Heads are sized one step a round, with latencies as the equalizing below
 # takes them. A head whose registers see an edge slower than the limit is
 # made stronger, and is never made weaker again. Otherwise its own delay
 # is brought within 8 ps of the median, since the clusters differ in load
 # and spread, and a head is made weaker only while its edge stays well
 # inside the limit.
-set slew_limit 55.0
 set strengthened {}
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement

@@ -43,3 +43,40 @@ proc head_arrival {net} {
   }
   return [expr {$count ? $sum / $count : ""}]
 }
+
+# One drive strength up or down within the head's own kind of cell
+proc resize {inst step} {
+  set db [ord::get_db]
+  set ladders {
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  }
+  set name [[$inst getMaster] getName]
+  foreach ladder $ladders {
+    foreach cell $ladder {
+      if {[string match ${cell}_* $name]} {
+        set index [expr {[lsearch $ladder $cell] + $step}]
+        if {$index < 0 || $index >= [llength $ladder]} {
+          return 0
+        }
+        regsub {^[^_]+} $name [lindex $ladder $index] sized
+        $inst swapMaster [$db findMaster $sized]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Clock edge limit at the registers of a head, in ps
+set slew_limit 55.0
+
+proc head_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $slew
+}

@@ -15,8 +15,9 @@ regsub {^TAPCELL} $::env(TAP_CELL_NAME) {} flavor
 set delay_master [$db findMaster BUFx2$flavor]
 # The band is just over half a delay cell's 23 ps at the slow corner, so a
 # head that gains or loses one lands inside it.
-set band    12.0
-set margin  30.0
+set cell_step 23.0
+set band      12.0
+set margin    30.0
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # The clock cells are held against repair, so the hold is lifted while a
@@ -88,13 +89,23 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- memory heads
-# A memory is clocked no later than the registers that capture its read
-# data, and at most memory_band earlier, because its clock-to-data time is
-# the longest launch in the read cycle while the address pins have the
-# decode cycle's margin. Capture registers are found by a walk through the
-# logic from the read-data pins.
+# A memory is clocked memory_lead to memory_lead + memory_band before the
+# registers that capture its read data. Its inputs ask 50 ps of hold at
+# every corner, and its clock-to-data time is the longest launch in the read
+# cycle, while the paths into it have the decode cycle's margin. The lead is
+# bounded by the 60 ps skew limit over flops and memory clock pins. Capture
+# registers are found by a walk through the logic from the read-data pins.
 set memory_band 20.0
-set memory_lead 2.0
+set memory_lead 12.0
+
+# No memory stands further than memory_skew before the latest register heads
+# may. A memory late against its capture registers keeps its delay cell where
+# taking it would break that, and its capture heads are not raised, since a
+# raised head adds to the skew that the memories' lead needs. The skew over
+# flops and memory clock pins on the extracted layout came out 5 to 9 ps
+# above this figure in the trials (runs/recovery_1.rst), under the 60 ps
+# limit.
+set memory_skew 48.0
 set capture_of {}
 foreach head [dict keys $segment_of] {
   if {![regexp {^clock_memory_} [$head getName]]} continue
@@ -161,7 +172,11 @@ proc memory_deficit {head arrivals} {
 }
 
 # ---------------------------------------------------------------- rounds
+# On placement the target is the latency that all but the latest few heads
+# reach. On routes the heads already stand in one band, and a target at its
+# top would raise the whole band by a delay cell, so the median serves.
 set routed [expr {$::clock_parasitics eq "global_routing"}]
+set percentile [expr {$routed ? 0.5 : 0.97}]
 set target ""
 for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -$::clock_parasitics
@@ -174,7 +189,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   set values [lsort -real [dict values $arrivals]]
   if {$target eq ""} {
-    set target [lindex $values [expr {int(0.97 * ([llength $values] - 1))}]]
+    set target [lindex $values [expr {int($percentile * ([llength $values] - 1))}]]
   }
   utl::report [format "Clock equalize round %d on %s: heads from %.1f to %.1f ps for %.1f, %d delay cells" \
     $round $::clock_parasitics [lindex $values 0] [lindex $values end] $target $::clock_delays]
@@ -190,6 +205,9 @@ for {set round 1} {$round <= 10} {incr round} {
         set deficit $memory
         set kind memory
         set memory_late [expr {max($memory_late, -$deficit - $memory_lead)}]
+        if {$target + $band - $arrival > $memory_skew} {
+          set deficit [expr {$memory_band + 1.0}]
+        }
       }
     }
     dict lappend deficits [dict get $segment_of $head] [list $head $deficit $kind]
@@ -218,6 +236,9 @@ for {set round 1} {$round <= 10} {incr round} {
         incr changed
       } elseif {$deficit < $late} {
         dict set raised $head 1
+        if {$kind eq "memory" && [dict get $arrivals $head] - $cell_step < $target + $band - $memory_skew} {
+          continue
+        }
         set removed [remove_delay [clock_input $head]]
         incr changed $removed
         if {$kind eq "memory" && !$removed} {
@@ -245,5 +266,65 @@ for {set round 1} {$round <= 10} {incr round} {
     global_route -end_incremental
   }
   if {$changed == 0} break
+}
+
+# ---------------------------------------------------------------- fine balance
+# A delay cell moves a head by a whole step of about 23 ps. Register heads
+# that stay more than fine_band from the target are sized one drive step
+# toward it, and a step that does not bring the head closer is taken back.
+set fine_band 4.0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -$::clock_parasitics
+  set moves {}
+  set spread {}
+  dict for {head segment} $segment_of {
+    if {[dict exists $capture_of $head]} continue
+    set net [[clock_output $head] getNet]
+    set arrival [head_arrival $net]
+    if {$arrival eq ""} continue
+    set offset [expr {$arrival - $target}]
+    lappend spread $offset
+    if {abs($offset) > $fine_band} {
+      dict set moves $head [list $offset [$head getMaster]]
+    }
+  }
+  set spread [lsort -real $spread]
+  utl::report [format "Clock fine balance round %d: register heads %.1f to %.1f ps about the target, %d outside %.0f ps" \
+    $round [lindex $spread 0] [lindex $spread end] [dict size $moves] $fine_band]
+  if {[dict size $moves] == 0} break
+  if {$routed} {
+    global_route -start_incremental
+  }
+  set resized {}
+  dict for {head move} $moves {
+    set held [$head isDoNotTouch]
+    $head setDoNotTouch 0
+    if {[resize $head [expr {[lindex $move 0] > 0 ? 1 : -1}]]} {
+      dict set resized $head $move
+    }
+    $head setDoNotTouch $held
+  }
+  detailed_placement
+  estimate_parasitics -$::clock_parasitics
+  set kept 0
+  dict for {head move} $resized {
+    lassign $move offset master
+    set net [[clock_output $head] getNet]
+    set arrival [head_arrival $net]
+    if {$arrival eq "" || abs($arrival - $target) >= abs($offset) || [head_slew $net] > $slew_limit} {
+      set held [$head isDoNotTouch]
+      $head setDoNotTouch 0
+      $head swapMaster $master
+      $head setDoNotTouch $held
+    } else {
+      incr kept
+    }
+  }
+  detailed_placement
+  if {$routed} {
+    global_route -end_incremental
+  }
+  utl::report "Clock fine balance round $round: [dict size $resized] heads resized, $kept kept"
+  if {$kept == 0} break
 }
 estimate_parasitics -$::clock_parasitics

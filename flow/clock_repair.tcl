@@ -12,11 +12,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 source [file join [file dirname [info script]] port_buffers.tcl]
 
-# The memories' inputs need 50 ps of hold from typical-only views. Repair
-# keeps 5 ps more in hand there than the constraints' 10 ps of hold
-# uncertainty, for the spread of the memories' clock heads after routing.
-set memory_clocks [lmap iterm $::clock_macro_pins {sta::db_to_sta_pin $iterm}]
-set_clock_uncertainty -hold 15 $memory_clocks
+source [file join [file dirname [info script]] hold_margins.tcl]
+set_clock_uncertainty -hold 15 $hold_margin_pins
 detailed_placement
 estimate_parasitics -placement
 

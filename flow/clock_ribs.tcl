@@ -208,12 +208,12 @@ utl::report [format "Clock feed: trunk at x %.2f from y %.2f to %.2f, %.2f um fr
 # of height, and each cluster hangs on a head of its own: a copy of its
 # clock gate, with the same enable and test enable, or a buffer for
 # registers without a gate. Every register is so two cells below its rib.
-# A cluster of three registers or fewer joins the nearest cluster of the
+# A cluster of six registers or fewer joins the nearest cluster of the
 # same gate within 40 um, which spares a copy of the gate. The original
 # gate stays with its largest cluster.
 set cluster_size   20
 set cluster_height [expr {24 * $dbu}]
-set straggler      3
+set straggler      6
 set reach          [expr {40 * $dbu}]
 
 proc side_of {rib y} {

@@ -7,15 +7,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# The flow's own hold margin at the memories' clock pins is taken off, so
-# slack is reported against the constraints as they stand.
-set memory_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend memory_clocks {*}[get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "is_clock"]
-  }
-}
-unset_clock_uncertainty -hold $memory_clocks
+# The flow's own hold margins are taken off, so slack is reported against
+# the constraints as they stand.
+source [file join [file dirname [info script]] hold_margins.tcl]
+unset_clock_uncertainty -hold $hold_margin_pins
 
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] hold_report.tcl]

@@ -6,3 +6,8 @@
 # the same area, which the memories' 50 ps input hold needs at the fast
 # corner.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Settings of the layout tool for its repair, where the tool set has any
+if {[info exists ::env(LAYOUT_TOOL_HOOK)] && $::env(LAYOUT_TOOL_HOOK) ne ""} {
+  source $::env(LAYOUT_TOOL_HOOK)
+}

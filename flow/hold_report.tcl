@@ -5,6 +5,7 @@
 # through other hold buffers: a scan link (SI), a memory input, an output
 # port, or any other register or gate input (functional).
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_common.tcl]
 
 # Functional endpoints are told apart by what drives the chain of hold
 # buffers: a register on the same clock head as the endpoint, a register
@@ -81,3 +82,46 @@ utl::report [format "Hold buffers: %d for %d flops (one for %.1f flops)" $buffer
 dict for {class count} $classes {
   utl::report [format "Hold buffers: %-22s %6d" $class $count]
 }
+
+# ---------------------------------------------------------------- needless chains
+# A chain of hold buffers is needless where the worst hold slack behind it,
+# less the chain's own delay, still meets the repair's margin.
+set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set chains 0
+set needless 0
+set needless_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^hold\d+$} [$inst getName]]} continue
+  set source [driver_of [[$inst findITerm A] getNet]]
+  if {$source ne "" && [regexp {^hold\d+$} [$source getName]]} continue
+  incr chains
+  set last $inst
+  set length 1
+  set slack ""
+  while {1} {
+    set next ""
+    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^hold\d+$} [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      } else {
+        set value [get_property [sta::db_to_sta_pin $iterm] slack_min]
+        if {$value ne "" && ($slack eq "" || $value < $slack)} {
+          set slack $value
+        }
+      }
+    }
+    if {$next eq ""} break
+    set last $next
+    incr length
+  }
+  set delay [expr {[get_property [sta::db_to_sta_pin [$last findITerm Y]] arrival_min_rise] -
+                   [get_property [sta::db_to_sta_pin [$inst findITerm A]] arrival_min_rise]}]
+  if {$slack ne "" && $slack - $delay >= $margin} {
+    incr needless
+    incr needless_buffers $length
+  }
+}
+utl::report [format "Hold buffers: %d chains, %d of them (%d buffers) would meet the %.0f ps margin without their buffers" \
+  $chains $needless $needless_buffers $margin]
+
