@@ -29,7 +29,7 @@ FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
 
 .PHONY: synth floorplan place cts route gds own-checks eco layout signoff check-floorplan check-floorplan-faults picture timing \
-  respin-layout respin-stages respin-build own-checks-layout own-checks-respin
+  signoff-runs respin-layout respin-stages respin-build own-checks-layout own-checks-respin
 
 # ---------------------------------------------------------------- stages
 # Each stage starts from the database that the previous one saved.
@@ -79,7 +79,8 @@ layout:
 # ---------------------------------------------------------------- respin
 # The respin starts from the base's final layout and changes wiring only.
 # respin1 carries the grant limit alone, respin both changes.
-RESPIN_VARIANT ?= respin
+RESPIN_VARIANTS := respin1 respin
+RESPIN_VARIANT  ?= respin
 RESPIN_GATES_respin1 := eco/grant_limit.v
 RESPIN_GATES_respin  := eco/grant_limit.v eco/blackhole.v
 BASE_RESULTS := $(WORK)/results/asap7/gelada_rru/base
@@ -96,22 +97,35 @@ respin-stages:
 	$(FLOW) do-6_report do-gds
 
 # The whole sign-off from a clean checkout: synthesis and layout of the base,
-# the respin's tree, synthesis and metal change, the sign-off command on both
-# configurations, and the project's own checks on both layouts with the
-# layer XOR and the spare-cell map.
+# each respin revision's tree, synthesis and metal change, the sign-off
+# command on the base and both revisions, and the project's own checks on
+# every layout with each revision's layer XOR and spare-cell map.
 FINAL_DEF := $(RESULTS)/6_final.def
 RESPIN_TREE_DIR := build/respin/$(RESPIN_VARIANT)/tree
 SIGNOFF_FLAGS ?=
 
+# The sign-off command runs in a target of its own. Make runs every recipe
+# line that calls make even under -n, so a dry run of signoff would start it.
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
-	$(MAKE) respin-build
+	for variant in $(RESPIN_VARIANTS); do \
+	  $(MAKE) respin-build RESPIN_VARIANT=$$variant || exit 1; \
+	done
+	status=0; \
+	  $(MAKE) signoff-runs || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  for variant in $(RESPIN_VARIANTS); do \
+	    $(MAKE) own-checks-respin RESPIN_VARIANT=$$variant || status=1; \
+	  done; \
+	  exit $$status
+
+signoff-runs:
 	status=0; \
 	  signoff run signoff/gelada_rru.toml $(SIGNOFF_FLAGS) || status=$$?; \
-	  signoff run signoff/gelada_rru_respin.toml $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) own-checks-respin || status=1; \
+	  for variant in $(RESPIN_VARIANTS); do \
+	    signoff run signoff/gelada_rru_$$variant.toml $(SIGNOFF_FLAGS) || status=$$?; \
+	  done; \
 	  exit $$status
 
 respin-build:
@@ -129,10 +143,11 @@ own-checks-layout:
 	$(MAKE) check-scan SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-netlist RESET_NETLIST=$(RESULTS)/6_final.v
 
-# The respin keeps the base's placement, so its floorplan is not checked
+# A respin keeps the base's placement, so its floorplan is not checked
 # again. Its RTL and layout get the other checks, then the layer XOR against
 # the base, the spare-cell map, the grant bench with the proofs of the spare
 # gates, and the equivalence of the routed netlist with the patched RTL.
+# Each revision writes into folders of its own name.
 own-checks-respin:
 	status=0; \
 	  $(MAKE) check-reset-rtl RESET_RTL="$(addprefix $(RESPIN_TREE_DIR)/,$(RTL_FILES))" \

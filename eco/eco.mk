@@ -26,13 +26,15 @@ respin: respin-model respin-prove respin-prove-fault respin-bench
 
 # ---------------------------------------------------------------- tree
 # The tree is laid anew only when a source or a patch changed, so that the
-# respin's synthesis and proofs see the same file dates.
+# respin's synthesis and proofs see the same file dates. The spare-cell maps
+# are left out of the stamp: the revisions' own checks write them after the
+# sign-off, and a new map must not lay the tree and synthesize it again.
 RESPIN_STAMP = $(RESPIN_DIR)/sources.sha1
 
 respin-tree:
 	@mkdir -p $(RESPIN_DIR)
 	@find $(RESPIN_COPY) $(RESPIN_PATCHES) -type f -not -path '*/__pycache__/*' \
-	  | sort | xargs sha1sum > $(RESPIN_STAMP).new
+	  -not -path 'doc/spare_cells*.rst' | sort | xargs sha1sum > $(RESPIN_STAMP).new
 	@if [ -d $(RESPIN_TREE) ] && cmp -s $(RESPIN_STAMP).new $(RESPIN_STAMP); then \
 	  rm $(RESPIN_STAMP).new; echo "$(RESPIN_TREE) is up to date"; \
 	else \

@@ -1,10 +1,12 @@
 # ============================================================================
-# respin_checks.mk  Layer XOR and spare cell map of the respin
+# respin_checks.mk  Layer XOR and spare cell map of a respin revision
 # ============================================================================
 PYTHON_EXE       ?= python3
+RESPIN_NAME       = $(or $(RESPIN_VARIANT),respin)
 RESPIN_RESULTS   ?= $(CURDIR)/build/flow/results/asap7/gelada_rru
-RESPIN_LAYOUT    ?= $(RESPIN_RESULTS)/$(or $(RESPIN_VARIANT),respin)
-RESPIN_CHECK_DIR ?= $(CURDIR)/build/respin_checks
+RESPIN_LAYOUT    ?= $(RESPIN_RESULTS)/$(RESPIN_NAME)
+RESPIN_CHECKS    ?= $(CURDIR)/build/respin_checks
+RESPIN_CHECK_DIR ?= $(RESPIN_CHECKS)/$(RESPIN_NAME)
 
 .PHONY: layer-xor layer-xor-faults spare-map spare-map-faults
 
@@ -21,7 +23,7 @@ layer-xor:
 # Copies of the base with one cell moved by a site and one cell resized.
 # The XOR must end with exit 1, its verdict on differences, and show them
 # on a layer of the kit's map.
-XOR_FAULT_DIR := $(RESPIN_CHECK_DIR)/layer_xor_faults
+XOR_FAULT_DIR := $(RESPIN_CHECKS)/layer_xor_faults
 
 layer-xor-faults:
 	rm -rf $(XOR_FAULT_DIR)
@@ -42,12 +44,13 @@ layer-xor-faults:
 # ----------------------------------------------------------------------------
 # Spare cell map
 # ----------------------------------------------------------------------------
-# The respin and its change lists are taken where they exist.
+# The respin and its change lists are taken where they exist. Each revision
+# has its own map, doc/spare_cells.rst being the one with both changes.
 SPARE_BASE_DEF   ?= $(RESPIN_RESULTS)/base/6_final.def
 SPARE_RESPIN_DEF ?= $(wildcard $(RESPIN_LAYOUT)/6_final.def)
 SPARE_CHANGES    ?= $(foreach number,1 2,$(if $(wildcard $(RESPIN_LAYOUT)/eco_cells_change$(number).txt),\
                       --change $(number) $(RESPIN_LAYOUT)/eco_cells_change$(number).txt))
-SPARE_MAP        ?= doc/spare_cells.rst
+SPARE_MAP        ?= doc/spare_cells$(if $(filter-out respin,$(RESPIN_NAME)),_$(RESPIN_NAME)).rst
 
 spare-map:
 	python3 scripts/spare_map.py $(SPARE_BASE_DEF) $(if $(SPARE_RESPIN_DEF),--respin $(SPARE_RESPIN_DEF)) \
@@ -55,7 +58,7 @@ spare-map:
 
 # Lists against the base taken as its own respin: one names a macro, the
 # other 30 spare gates. The map must fail on each and write nothing.
-SPARE_FAULT_DIR := $(RESPIN_CHECK_DIR)/spare_map_faults
+SPARE_FAULT_DIR := $(RESPIN_CHECKS)/spare_map_faults
 
 spare-map-faults:
 	rm -rf $(SPARE_FAULT_DIR)

@@ -25,7 +25,7 @@ views_session = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(
 views_check = python3 scripts/views_check.py --views $(1) --def $(VIEWS_RESULTS)/6_final.def \
   --output $(VIEWS_OUTPUT) $(addprefix --file ,$(VIEWS_FILES))
 
-.PHONY: views views-check views-check-faults views-pins
+.PHONY: views views-respin views-check views-check-faults views-pins
 
 # ---------------------------------------------------------------- views
 views:
@@ -44,6 +44,12 @@ views:
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/gelada_rru.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/gelada_rru.v
 	$(call views_check,$(VIEWS_DIR))
+
+# Each respin revision from its own layout, into build/views/REVISION
+views-respin:
+	@for variant in $(RESPIN_VARIANTS); do \
+	  $(MAKE) --no-print-directory views FLOW_VARIANT=$$variant || exit 1; \
+	done
 
 views-check:
 	$(call views_check,$(VIEWS_DIR))
