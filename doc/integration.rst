@@ -50,31 +50,31 @@ scripts/views_pins.py (``make views-pins``), and is written again whenever the p
 Port          Dir  Width  Side   Layer  Position (um)
 ============  ===  =====  =====  =====  ====================
 s_req_tdata   in   192    west   M4     y 0.780 to 185.484
-s_req_tvalid  in   1      west   M4     y 3.948
-s_req_tready  out  1      west   M4     y 37.548
-m_res_tdata   out  256    east   M4     y 34.284 to 105.132
-m_exc_tdata   out  64     east   M4     y 35.436 to 100.044
-m_exc_tvalid  out  1      east   M4     y 49.356
-m_exc_tready  in   1      east   M4     y 50.508
-m_res_tvalid  out  1      east   M4     y 73.164
-m_res_tready  in   1      east   M4     y 73.260
-scan_in       in   16     south  M5     x 125.196 to 206.508
-scan_out      out  16     south  M5     x 125.772 to 205.836
-paddr         in   16     south  M5     x 126.252 to 215.052
+s_req_tvalid  in   1      west   M4     y 3.564
+s_req_tready  out  1      west   M4     y 32.268
+m_res_tdata   out  256    east   M4     y 38.316 to 135.276
+m_exc_tdata   out  64     east   M4     y 39.564 to 134.988
+m_exc_tready  in   1      east   M4     y 50.988
+m_exc_tvalid  out  1      east   M4     y 54.060
+m_res_tvalid  out  1      east   M4     y 60.876
+m_res_tready  in   1      east   M4     y 62.508
+paddr         in   16     south  M5     x 125.196 to 215.052
+scan_in       in   16     south  M5     x 125.388 to 126.828
 scan_en       in   1      south  M5     x 131.244
+scan_out      out  16     south  M5     x 155.532 to 185.580
 clk           in   1      south  M5     x 170.988
 rst_n         in   1      south  M5     x 171.084
-test_mode     in   1      south  M5     x 205.068
+test_mode     in   1      south  M5     x 206.508
 pwrite        in   1      south  M5     x 206.604
-pwdata        in   32     south  M5     x 206.700 to 210.732
-pclk          in   1      south  M5     x 207.948
-presetn       in   1      south  M5     x 208.812
-pstrb         in   4      south  M5     x 210.828 to 211.212
-pslverr       out  1      south  M5     x 211.308
-psel          in   1      south  M5     x 211.404
-pready        out  1      south  M5     x 211.500
-prdata        out  32     south  M5     x 211.596 to 214.572
-penable       in   1      south  M5     x 214.668
+pwdata        in   32     south  M5     x 206.700 to 210.540
+pclk          in   1      south  M5     x 208.812
+presetn       in   1      south  M5     x 209.196
+prdata        out  32     south  M5     x 210.636 to 214.572
+pstrb         in   4      south  M5     x 211.788 to 214.668
+psel          in   1      south  M5     x 212.172
+pready        out  1      south  M5     x 212.268
+penable       in   1      south  M5     x 212.460
+pslverr       out  1      south  M5     x 213.036
 ============  ===  =====  =====  =====  ====================
 
 .. end pin table
@@ -108,15 +108,15 @@ The port budgets of section 4 count from the mean clock arrival at the block's r
 the ``clk`` pin. The parser and the packet editor must therefore be clocked at the time at which
 ``clk`` reaches the registers inside the block. The top delivers ``clk`` to the block's pin earlier
 than to the parser and the editor by the block's insertion delay. The figures to balance against
-are given below, from the latest sign-off record that carries them. They are replaced when a later
-sign-off run is recorded.
+are given below, from run signoff_7, the base's sign-off in the clean build of commit 86d1f85 for
+release 1.1. They are replaced when a later sign-off run is recorded.
 
 =========================================================  ==========  ==========================
 Figure                                                     Value       Run
 =========================================================  ==========  ==========================
-Clock latency at SS                                        327 ps      signoff_5
-Clock skew                                                 30.7 ps     signoff_5
-Spread of the port registers about the mean arrival        13.9 ps     signoff_5
+Clock latency at SS                                        320 ps      signoff_7
+Clock skew                                                 30.5 ps     signoff_7
+Spread of the port registers about the mean arrival        11.3 ps     signoff_7
 =========================================================  ==========  ==========================
 
 Each timing model carries the insertion delay of its own corner as the clock tree path of ``clk``
@@ -213,17 +213,18 @@ block, and the top joins the supplies from above the M9 straps.
 IR drop
 -------
 
-The static drop of run signoff_5 is given below, against the limit of 3% of the supply on each
-rail. The sign-off fed each net over all its M9 pins, at the power of the workload at TT
-(228.2 mW). Each macro was counted at its Liberty power with the specification's per-macro figure
-added, 163.7 mW for the 25 macros, which is far above the specification's own 54.5 mW, so the drop
-is an upper estimate. The respin's drop is the same (run respin_1).
+The static drop of run signoff_7 (release 1.1) is given below, against the limit of 3% of the
+supply on each rail. The sign-off fed each net over all its M9 pins, at the power of the workload
+at TT (225.1 mW). Each macro was counted at its Liberty power with the specification's per-macro
+figure added, 163.7 mW for the 25 macros, which is far above the specification's own 54.5 mW, so
+the drop is an upper estimate. The drop of respin1 and of respin is the same to 0.01% (run
+respin_4).
 
 ====  =======  =====
 Net   Drop     Limit
 ====  =======  =====
-VDD   2.80%    3%
-VSS   2.64%    3%
+VDD   2.79%    3%
+VSS   2.63%    3%
 ====  =======  =====
 
 These figures are the block's own drop, from its M9 pins to its cells, and the drop of the chip's
@@ -238,10 +239,10 @@ Building the views
 ------------------
 
 The views of a routed layout are written by ``make views`` into build/views/base/, and by
-``make views FLOW_VARIANT=respin`` for the respin into build/views/respin/. The target reads the
-layout's results folder, which ``VIEWS_RESULTS`` can name in place of the flow's, and writes its
-logs under build/views/work/. Each timing model is written in a session of its own with only that
-corner's libraries loaded.
+``make views-respin`` for the two respin revisions into build/views/respin1/ and
+build/views/respin/. The target reads the layout's results folder, which ``VIEWS_RESULTS`` can name
+in place of the flow's, and writes its logs under build/views/work/. Each timing model is written in
+a session of its own with only that corner's libraries loaded.
 
 The target then checks the views and fails on any miss. Every file must be present and not empty.
 Each model, the LEF abstract and the netlist must hold exactly the ports of the routed DEF, with
@@ -271,8 +272,10 @@ gelada_rru_func.sdc        constraints of the func mode, as the sign-off reads t
 gelada_rru_shift.sdc       constraints of the shift mode, as the sign-off reads them
 =========================  ======================================================================
 
-The kit's extraction rules hold one model, so the three SPEF files come from the same extraction
-and differ only in the last digit of a few values. The mode constraints are written out flat after
+The kit's extraction rules hold one model, so the three SPEF files come from the same extraction.
+In the base of release 1.1 they differ in 31 (TT) and 39 (FF) of the 70,567 nets against SS, in the
+last digits of some values and, on two scan enable nets, in one node of the resistor network. Every
+net's total capacitance is the same to five digits. The mode constraints are written out flat after
 the files in constraints/ are read on the layout, with each port budget tied to the register whose
 clock arrival is nearest the mean at SS.
 
@@ -283,8 +286,9 @@ The models are extracted in the func mode, with ``test_mode`` and ``scan_en`` he
 written from the func constraints without the port drivers, because a model counts the clock port's
 driver into every arc, and the top times its own drivers. The models carry the block's delays
 without the block's on-chip variation derate of 5%, and the top's derate applies to the block as
-to any cell. This was seen on the base layout, where the model's clock-to-output of
-``m_res_tvalid`` at SS matches the path's arrival with the derate taken off, within 1 ps.
+to any cell. This was seen on the base layout of release 1.1, where the model's clock-to-output of
+``m_res_tvalid`` at SS (520.8 ps) matches the path's arrival of 547.0 ps with the late derate of
+1.05 taken off (521.0 ps), within 1 ps.
 
 The models leave out the path exceptions that name an end point, which are the 740 ps bounds
 between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc depends
@@ -320,16 +324,17 @@ The LEF abstract does not rest on them, since it blocks the whole outline.
 Respin
 ======
 
-The respin changes nothing at the ports. Its pins, port widths, word formats, handshakes and
-supplies are those of the base, and its views are built from its own layout with
-``make views FLOW_VARIANT=respin``. Its two changes are internal and made in metal alone.
+The block has two respin revisions. respin1 carries the first change below alone, and respin
+carries both. Neither changes anything at the ports. Their pins, port widths, word formats,
+handshakes and supplies are those of the base, and the views of each are built from its own layout
+with ``make views-respin``. The changes are internal and made in metal alone.
 
 The first change limits each merge to eight consecutive recirculation grants. It changes only
 which pass takes a pipe slot, and with it the order in which requests finish inside the block,
 which doc/interface.rst leaves free. Words still leave in request order under the same handshakes.
 
-The second change resolves target type 5 as an exception with reason code 4 (``BLACKHOLE``) at
-retirement. At the ports, a request whose final target is of type 5 then leaves on ``m_exc`` with
-the value 4 in the reason field ``m_exc_tdata[51:48]``, where the base sends a result word on
-``m_res`` with type 5. ``CNT_EXC`` then counts that request in place of ``CNT_RES``. The slow path
-must accept the new reason code.
+The second change, in respin alone, resolves target type 5 as an exception with reason code 4
+(``BLACKHOLE``) at retirement. At the ports, a request whose final target is of type 5 then leaves
+on ``m_exc`` with the value 4 in the reason field ``m_exc_tdata[51:48]``, where the base and
+respin1 send a result word on ``m_res`` with type 5. ``CNT_EXC`` then counts that request in place
+of ``CNT_RES``. The slow path must accept the new reason code.

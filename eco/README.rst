@@ -71,7 +71,7 @@ of its entries unchanged.
 
 The cells of each change are counted below by kind. A spare group holds one TIELOx1, two INVx2,
 one BUFx4, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1 and two SDFHx1, all of
-the R flavour.
+the LVT flavour (the cells named _L).
 
 =========  ======================  ================  ====================  ===============
 Kind       Grant limit, one pipe   Grant limit, all  Blackhole, one pipe   Blackhole, all
