@@ -22,16 +22,36 @@ signoff_5    df3b642    sign-off         +13.6       0       +6.3     0         
 respin_1     df3b642    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
 signoff_6    130794a    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
 respin_2     130794a    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
+e1           c248cdd+   GDS [3]          +18.0       0       +8.6     0           0      4,954 hold buffers
+e2           c248cdd+   GDS [3]          +8.1        0       +4.3     0           0      2,981 hold buffers
+e3           c248cdd+   GDS [3]          +10.3       0       +4.3     0           0      1,740 hold buffers
+e4           c248cdd+   GDS [3]          +14.6       0       +4.5     0           0      2,595 hold buffers
+e6           c248cdd+   GDS [3]          +16.7       0       +5.5     0           0      1,934 hold buffers
+e7           c248cdd+   GDS [3]          +9.0        0       +4.1     0           0      1,776 hold buffers
+e8           c248cdd+   GDS [3]          +8.2        0       +4.3     0           0      2,675 hold buffers
+e9           c248cdd+   GDS [3]          +14.8       0       +4.5     0           0      2,796 hold buffers
+e10          c248cdd+   GDS [3]          +10.6       0       +5.1     0           0      2,155 hold buffers
+signoff_7    86d1f85    sign-off         +17.8       0       +3.5     0           0      11,686 um2 cells
+respin_4     86d1f85    sign-off [4]     +17.8       0       +3.3     0           0      11,686 um2 cells
+respin_4     86d1f85    sign-off [4]     +17.8       0       +3.4     0           0      11,686 um2 cells
 ===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
 [2] Cells and macros, from the synthesis area report.
+[3] Trials of runs/recovery_1.rst on the base's floorplan, each with the flow
+of c248cdd and the changes that the record lists. Figures from the flow's
+final report. e10 is the flow of cd77054.
+[4] gelada_rru_respin1 in the first row, gelada_rru_respin in the second.
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
-signoff_6.rst, respin_1.rst and respin_2.rst. signoff_5 and respin_1 come
+signoff_7.rst, respin_1.rst to respin_4.rst, recovery_1.rst and the release
+record release_1.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
-gelada_rru, the respin as gelada_rru_respin). runs/signoff.csv holds the main figures of both, which the
+gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
+from one ``make signoff`` on a clean checkout of 86d1f85, the layouts of
+release 1.1, with respin1 signed off as gelada_rru_respin1 for the first
+time. runs/signoff.csv holds the main figures of each configuration, which the
 sign-off command's record check compares with each later run.
 
 The closure of the base, by cause, and the proof of the respins are recorded
@@ -46,4 +66,7 @@ memory_clock_1.rst        every memory's clock against its capture registers
 merge_slack_1.rst         setup slack kept for the respin at the merges
 respin_trial_1.rst        both respin changes tried on routed bases
 equivalence_respin_1.rst  the routed respins proved equal to their RTL
+recovery_1.rst            power and area of the base by cause, release 1.0
+                          against 1.1, with the trials e1 to e10
+release_1.rst             the release runs of release 1.0
 ========================  ===================================================

@@ -114,7 +114,7 @@ equivalence_respin_1), nor were the fault runs of the layer XOR and the
 spare-cell map, which read the base alone.
 
 Left open by this run
-====================
+=====================
 
 respin1 needs one sign-off with ``--record`` and the commit of its row in
 runs/signoff.csv before it counts as signed off.

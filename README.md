@@ -12,104 +12,110 @@ revisit a table or find no route leave on a 64-bit exception stream. Tables
 are written over APB on their own clock.
 
 The block is one flat level, `gelada_rru`, in ASAP7 at 1.35 GHz (740 ps at
-SS, 0.63 V, 100 C), with 25 SRAM macros and about 56,000 cells. The respin
-adds two functions to the same layout by a metal-only change built from its
-spare cells: the merge grant limit and the blackhole target type.
+SS, 0.63 V, 100 C), with 25 SRAM macros and about 56,000 cells. Two respin
+revisions add functions to the same layout by metal-only changes built from
+its spare cells: `respin1` carries the merge grant limit alone, and
+`respin` the grant limit and the blackhole target type.
 
-![Routed layout](doc/layout.png)
+![Routed layout of the release 1.1 base](doc/layout.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the whole sign-off runs signoff_6 (base, runs/signoff_6.rst) and
-respin_2 (respin, runs/respin_2.rst), both made by `make signoff`
-from a clean checkout of commit 130794a, and of the project's own checks on
-the same layouts. Both layouts are byte for byte those of signoff_5 and
-respin_1 (commit df3b642), and every recorded figure is the same.
+the whole sign-off runs signoff_7 (base, runs/signoff_7.rst) and respin_4
+(both respin revisions, runs/respin_4.rst), all made by one `make signoff`
+from a clean checkout of commit 86d1f85, and of the project's own checks on
+the same layouts.
 
-| Target | Specification | Base | Respin | Measured by |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 740 ps, 25 ps uncertainty | +13.6 ps | +14.1 ps | sign-off, slack |
-| Hold at SS, TT and FF | 10 ps uncertainty | +6.3 ps worst, at FF | +6.3 ps | sign-off, slack |
-| APB clock and scan shift | 100 MHz, asynchronous | met in func and shift | met | sign-off, slack |
-| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 13.9 ps of the mean arrival | met, 14.0 ps | sign-off, sdc and clocks |
-| Core insertion delay | at most 380 ps | 327 ps (sign-off), 343 ps at SS over flops and macro pins | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Core skew | at most 60 ps | 30.7 ps (sign-off), 55 ps at SS over flops and macro pins, 40 at FF | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.8% placed | unchanged (frozen) | scripts/check_floorplan.tcl; sign-off, goals and frozen |
-| Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | unchanged (frozen) | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | 5.8% | 5.8% | scripts/cell_report.tcl |
-| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.64% | VDD 2.80%, VSS 2.64% | sign-off, ir |
-| Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | 974, 960 | testbench |
-| Direct hit without contention | at most 40 cycles | 28 | 28 | testbench |
-| Four-pass request | within the 128 reorder entries | 103 cycles | 103 cycles | testbench |
-| Size | about 78,000 cells, 25 macros | 55,943 synthesized, 72,736 placed, 25 macros | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
-| Scan | full scan, 16 chains, clock gating | 18,857 scan flops on 16 chains, shift simulated | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
-| DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | sign-off |
-| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | 26 and 10 gates, 36 spares; XOR identical on 40 layers; 66 nets rerouted | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
-| Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | 12 runs, the same; the grant bench's 15 tests under the merge watch, the queue full at the limit in both pipes | sign-off, bench, coverage, mutants, gatesim; make respin |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off and by the project's two-step proof (`make equivalence`, a CI step) | proved by sign-off and by the project's three-job proof, as is the first change alone | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
+| Target | Specification | Base | respin1 | respin | Measured by |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 740 ps, 25 ps uncertainty | +17.8 ps | +17.8 ps | +17.8 ps | sign-off, slack |
+| Hold at SS, TT and FF | 10 ps uncertainty | +3.5 ps worst, at FF | +3.3 ps | +3.4 ps | sign-off, slack |
+| APB clock and scan shift | 100 MHz, asynchronous | met in func and shift | met | met | sign-off, slack |
+| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 11.3 ps of the mean arrival | met | met | sign-off, sdc and clocks |
+| Core insertion delay | at most 380 ps | 320 ps (sign-off), 334 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Core skew | at most 60 ps | 30.5 ps (sign-off), 53 ps at SS over flops and macro pins, 38 at FF | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.4% placed, 64.7% in the final layout (65.4% in release 1.0) | unchanged (frozen) | unchanged (frozen) | scripts/check_floorplan.tcl, scripts/cell_report.tcl; sign-off, goals and frozen |
+| Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | unchanged (frozen) | unchanged (frozen) | scripts/check_floorplan.tcl |
+| SLVT share | at most 32% of cells | 7.9% | 7.9% | 7.9% | scripts/cell_report.tcl |
+| Static IR drop | 3% per rail | VDD 2.79%, VSS 2.63% | VDD 2.79%, VSS 2.63% | VDD 2.79%, VSS 2.63% | sign-off, ir |
+| Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | 974, 960 | 974, 960 | testbench |
+| Direct hit without contention | at most 40 cycles | 28 | 28 | 28 | testbench |
+| Four-pass request | within the 128 reorder entries | 103 cycles | 103 cycles | 103 cycles | testbench |
+| Size | about 78,000 cells, 25 macros | 55,943 synthesized, 67,980 placed, 25 macros | 0 cells added, removed, moved or resized | the same | synthesis; sign-off, frozen and goals |
+| Scan | full scan, 16 chains, clock gating | 18,857 scan flops on 16 chains, shift simulated | the same, with 10 used spare flops | the same | scripts/scan_chains.py and the scan bench |
+| DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | sign-off |
+| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | 26 gates, 26 spares; XOR identical on 40 layers; 44 nets rerouted | 26 and 10 gates, 36 spares; XOR identical on 40 layers; 63 nets rerouted | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
+| Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | 12 runs, the same; the grant bench under the merge watch | the same, with the blackhole case | sign-off, bench, coverage, mutants, gatesim; make respin |
+| Equivalence | routed netlist equal to the RTL | proved by sign-off and by the project's two-step proof (`make equivalence`, a CI step) | proved by sign-off and by the project's three-job proof | the same | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
 
 Power and the IR drop are estimates: the macros' views are abstract and
 typical only, and the sign-off's power analysis adds each macro's Liberty
 power to the specification's per-macro figure (macro power 163.7 mW of
-228.2 mW), so the IR drop figure carries both. Figures on paths through
+225.1 mW), so the IR drop figure carries both. Figures on paths through
 the SRAM macros rest on the same views with a 10% derate. The block has one
 level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-Both configurations are signed off. One `make signoff` from a clean
-checkout of commit 130794a rebuilt the base from synthesis to GDS and the
-respin from its patched RTL to its metal change, and gave SIGNOFF PASS for
-gelada_rru (runs/signoff_6.rst) and for gelada_rru_respin
-(runs/respin_2.rst). Every own check of the base passed: floorplan and
-utilization, cells and SLVT share, clock insertion and skew at every corner,
-scan shift through all 16 chains and the four-state reset check. The
-respin's own checks in that run passed too, including the grant bench and
-the three-job equivalence proof, except the layer XOR and the spare-cell
-map, which a make variable of the equivalence rules sent to the wrong
-folder. With that fixed (commit 8aa2b1a), the respin's own checks ran again
-on the same layouts and all passed. The RTL of the base changed after
-freeze once, to keep the merges' take-new nets for the respin (commit
-88d13d3, with the slack report that called for it,
-runs/merge_slack_1.rst).
+All three configurations are signed off. One `make signoff` from a clean
+checkout of commit 86d1f85 rebuilt the base from synthesis to GDS and both
+respin revisions from their patched RTL to their metal changes, and gave
+SIGNOFF PASS for gelada_rru (runs/signoff_7.rst), gelada_rru_respin1 and
+gelada_rru_respin (runs/respin_4.rst). Every own check passed on all
+three layouts: floorplan and utilization, cells and SLVT share, clock
+insertion and skew at every corner, scan shift through all 16 chains and the
+four-state reset check, and for each respin revision the layer XOR, the
+spare-cell map, the grant bench, the proofs of its spare gates and the
+three-job equivalence with its patched RTL.
 
-**Release 1.0** is marked on commit 8043810. On that commit, `signoff run
---release` gave SIGNOFF PASS for gelada_rru (29 checks passed, the record
-within 2% of runs/signoff.csv) and for gelada_rru_respin (30 passed), on the
-layouts of the clean build of df3b642. The later commits change the CI
-steps, the respin's bench and equivalence proof and their records, and
-leave both layouts byte for byte as released.
+**Release 1.1** is the state that these runs signed off. Against release 1.0 it takes
+back power and area at the same outline, pins, macros, grid, scan chains and
+spares, with every target still met (runs/recovery_1.rst):
 
-Closed since the last sign-off of 986837d, each at its cause (records in
-runs/): the setup miss of the level 4 read path (memory clocks no later than
-their capture registers, runs/memory_clock_1.rst); the flow's correlation
-with sign-off, now within 2 ps (via resistance, scan enable timing,
-runs/correlation_1.rst); hold buffers from 16,682 to 5,714 (scan chains
-stitched along the clock tree, kit hold cells, runs/hold_1.rst); slack and
-spares for the respin at the merges, tried on the routed base before it was
-taken as final (runs/respin_trial_1.rst); the specification's clock wire rule
-(double spacing, since the kit has no double width on M6 and M7); and the
-last surviving mutant (an APB access without a setup phase is now specified
-and tested). Closed since release 1.0: the project's own proof of the routed
-respins against their RTL, now in three jobs for the first change alone and
-for both (runs/equivalence_respin_1.rst), and the grant bench's case of the
-queue full at the limit, in both pipes (eco/README.rst).
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Placed cells | 72,736 | 67,980 |
+| Cell area | 12,095 um2 | 11,686 um2 |
+| Utilization of the final layout | 65.4% | 64.7% |
+| Hold buffers | 5,714 (one for 3.3 flops) | 2,155 (one for 8.8 flops) |
+| Clock tree cells | 5,112 | 3,810 |
+| Power at TT on the workload | 228.2 mW | 225.1 mW |
+| Clock network power | 20.4 mW | 17.9 mW |
+| Setup at SS, hold at FF | +13.6 ps, +6.3 ps | +17.8 ps, +3.5 ps |
+
+Hold is now repaired once the clock heads stand (not under ideal clocks), and
+only where the margin is missed, the heads are balanced finer and without
+raising the whole tree by a delay cell on routes, small clusters share their
+gate's copies, and the memories are clocked further ahead of their
+registers within the skew limit. Release 1.1 also signs off the first respin
+change alone as its own revision (signoff/gelada_rru_respin1.toml), since the
+blackhole change still waits for its encoding to be approved. Its release runs
+(`signoff run --release` on each configuration) are recorded in
+runs/release_2.rst once made, and the commit that they judged is named there.
+
+**Release 1.0** stays marked on commit 8043810, and `make signoff` on that
+commit still rebuilds it. Its release runs are recorded in
+runs/release_1.rst from their kept output.
 
 Open:
 
-* The respin with the first change alone is built, routed and proved equal
-  to its RTL (runs/equivalence_respin_1.rst), but not signed off.
+* Hold buffers stand at one for 8.8 flops, short of the one for ten aimed
+  at. 424 memory input pins need a buffer at the memories' clock lead, which
+  the 60 ps skew limit bounds, and most of the 616 other chains sit behind a
+  flop and one inverter that cannot meet the flop's hold with the 10 ps
+  uncertainty (runs/recovery_1.rst). A trial that led the memories further
+  reached 1,740 buffers but 60.5 ps of skew.
+* The leaf wiring of the clock was not shortened by placement.
 * The grant bench reaches the queue full at the limit only with the APB
   clock at the core clock's period, since two table writes must enter
   eleven cycles apart. At the specified 100 MHz the throughput model finds
   no such case for this traffic, which is not proven for all traffic
   (eco/README.rst).
-* Hold buffers stand at one for 3.3 flops, not the one for ten aimed at. What
-  is left comes from the memories' 50 ps input hold and from register paths
-  between clock heads balanced to 12 ps (runs/hold_1.rst).
 * The fakeram macros have abstract, typical-only views, so timing through
   them, power and IR drop are estimates, and LVS sees them as black boxes.
+* CI took 44 minutes, beside a whole sign-off on the same machine, against
+  the aim of 30.
 
 ## Layout of the repository
 
@@ -139,7 +145,8 @@ the project's sign-off.
 |---|---|
 | `make ci` | the test command: model tests, bench, mutants and coverage, the full-size flow through detailed routing, floorplan and scan checks, early sign-off, equivalence and layout checks, with the bench and the layout checks running beside the other steps |
 | `make synth floorplan place cts route gds eco` | the base layout flow, stage by stage (`make layout` runs them all) |
-| `make respin-build` | the respin: patched tree, its synthesis, and the metal change on the base's routed layout (`RESPIN_VARIANT=respin1` for the first change alone) |
-| `make signoff` | base and respin from synthesis, the sign-off command on both configurations, and the own checks on both with the layer XOR, the spare-cell map, the grant bench and the respin equivalence |
+| `make respin-build` | a respin revision: patched tree, its synthesis, and the metal change on the base's routed layout (`RESPIN_VARIANT=respin1` for the first change alone, `respin` for both) |
+| `make signoff` | base and both respin revisions from synthesis, the sign-off command on all three configurations, and the own checks on each with the layer XOR, the spare-cell map, the grant bench and the respin equivalence |
 | `make respin-bench respin-prove respin-equivalence` | the respin's grant bench, the proofs of its spare gates, and the equivalence of its routed netlist with the patched RTL |
-| `make views` | hand-off views of the base (`FLOW_VARIANT=respin` for the respin): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of the base (`make views-respin` for both respin revisions): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make cell-origin clock-capacitance` | placed cells, area and power by origin, and the clock's capacitance by level (runs/recovery_1.rst) |
