@@ -107,6 +107,14 @@ Open:
   uncertainty (runs/recovery_1.rst). A trial that led the memories further
   reached 1,740 buffers but 60.5 ps of skew.
 * The leaf wiring of the clock was not shortened by placement.
+* The first respin change spends 99 ps of the 100 ps setup reserve kept
+  through pipe 1's `head_first`, since its limit flop takes the last spare
+  that the script places (runs/respin_4.rst). Sign-off passes, with +17.8 ps
+  worst setup elsewhere.
+* In the hand-off timing model at FF, which has no port driver, the request
+  port `s_req_tdata[34]` misses hold into its ingress register by 3.1 ps.
+  With the port driver that the block was closed with, sign-off finds
+  +3.5 ps on this port group (doc/integration.rst, port budgets).
 * The grant bench reaches the queue full at the limit only with the APB
   clock at the core clock's period, since two table writes must enter
   eleven cycles apart. At the specified 100 MHz the throughput model finds
