@@ -34,6 +34,9 @@ e10          c248cdd+   GDS [3]          +10.6       0       +5.1     0         
 signoff_7    86d1f85    sign-off         +17.8       0       +3.5     0           0      11,686 um2 cells
 respin_4     86d1f85    sign-off [4]     +17.8       0       +3.3     0           0      11,686 um2 cells
 respin_4     86d1f85    sign-off [4]     +17.8       0       +3.4     0           0      11,686 um2 cells
+release_2    5c3bfc3    release [5]      +17.8       0       +3.5     0           0      11,686 um2 cells
+release_2    5c3bfc3    release [5]      +17.8       0       +3.3     0           0      11,686 um2 cells
+release_2    5c3bfc3    release [5]      +17.8       0       +3.4     0           0      11,686 um2 cells
 ===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -42,16 +45,20 @@ respin_4     86d1f85    sign-off [4]     +17.8       0       +3.4     0         
 of c248cdd and the changes that the record lists. Figures from the flow's
 final report. e10 is the flow of cd77054.
 [4] gelada_rru_respin1 in the first row, gelada_rru_respin in the second.
+[5] Sign-off with the release bars, on a clean build: gelada_rru,
+gelada_rru_respin1 and gelada_rru_respin in that order.
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_7.rst, respin_1.rst to respin_4.rst, recovery_1.rst and the release
-record release_1.rst. signoff_5 and respin_1 come
+records release_1.rst and release_2.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
 from one ``make signoff`` on a clean checkout of 86d1f85, the layouts of
 release 1.1, with respin1 signed off as gelada_rru_respin1 for the first
-time. runs/signoff.csv holds the main figures of each configuration, which the
+time. release_2 comes from one ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of 5c3bfc3, the commit that marks release 1.1, with the same
+figures. runs/signoff.csv holds the main figures of each configuration, which the
 sign-off command's record check compares with each later run.
 
 The closure of the base, by cause, and the proof of the respins are recorded
@@ -69,4 +76,5 @@ equivalence_respin_1.rst  the routed respins proved equal to their RTL
 recovery_1.rst            power and area of the base by cause, release 1.0
                           against 1.1, with the trials e1 to e10
 release_1.rst             the release runs of release 1.0
+release_2.rst             the release runs of release 1.1
 ========================  ===================================================

@@ -47,7 +47,7 @@ the same layouts.
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | sign-off |
 | Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | 26 gates, 26 spares; XOR identical on 40 layers; 44 nets rerouted | 26 and 10 gates, 36 spares; XOR identical on 40 layers; 63 nets rerouted | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
 | Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | 12 runs, the same; the grant bench under the merge watch | the same, with the blackhole case | sign-off, bench, coverage, mutants, gatesim; make respin |
-| Equivalence | routed netlist equal to the RTL | proved by sign-off and by the project's two-step proof (`make equivalence`, a CI step) | proved by sign-off and by the project's three-job proof | the same | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
+| Equivalence | routed netlist equal to the RTL | routed against synthesized proved by sign-off; RTL against synthesized proved by the project's two-step proof (`make equivalence`, a CI step), where sign-off leaves 32 of 59,776 points to random cycles | sign-off as for the base (32 of 59,742 points to random cycles); proved by the project's three-job proof | the same | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
 
 Power and the IR drop are estimates: the macros' views are abstract and
 typical only, and the sign-off's power analysis adds each macro's Liberty
@@ -69,7 +69,12 @@ four-state reset check, and for each respin revision the layer XOR, the
 spare-cell map, the grant bench, the proofs of its spare gates and the
 three-job equivalence with its patched RTL.
 
-**Release 1.1** is the state that these runs signed off. Against release 1.0 it takes
+**Release 1.1** is marked on commit 5c3bfc3, the state that these runs
+signed off. A clean checkout of that commit ran `make signoff
+SIGNOFF_FLAGS=--release`, which rebuilt all three layouts with the same
+figures and gave SIGNOFF PASS under the release bars for gelada_rru,
+gelada_rru_respin1 and gelada_rru_respin, with every own check passing
+(runs/release_2.rst). Against release 1.0 it takes
 back power and area at the same outline, pins, macros, grid, scan chains and
 spares, with every target still met (runs/recovery_1.rst):
 
@@ -90,9 +95,7 @@ raising the whole tree by a delay cell on routes, small clusters share their
 gate's copies, and the memories are clocked further ahead of their
 registers within the skew limit. Release 1.1 also signs off the first respin
 change alone as its own revision (signoff/gelada_rru_respin1.toml), since the
-blackhole change still waits for its encoding to be approved. Its release runs
-(`signoff run --release` on each configuration) are recorded in
-runs/release_2.rst once made, and the commit that they judged is named there.
+blackhole change still waits for its encoding to be approved.
 
 **Release 1.0** stays marked on commit 8043810, and `make signoff` on that
 commit still rebuilds it. Its release runs are recorded in
