@@ -74,9 +74,9 @@ signed off. A clean checkout of that commit ran `make signoff
 SIGNOFF_FLAGS=--release`, which rebuilt all three layouts with the same
 figures and gave SIGNOFF PASS under the release bars for gelada_rru,
 gelada_rru_respin1 and gelada_rru_respin, with every own check passing
-(runs/release_2.rst). Against release 1.0 it takes
-back power and area at the same outline, pins, macros, grid, scan chains and
-spares, with every target still met (runs/recovery_1.rst):
+(runs/release_2.rst). Against release 1.0 it takes back power and area at
+the same outline, pins, macros, grid, scan chains and spares, with every
+target still met (runs/recovery_1.rst):
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -125,8 +125,11 @@ Open:
   (eco/README.rst).
 * The fakeram macros have abstract, typical-only views, so timing through
   them, power and IR drop are estimates, and LVS sees them as black boxes.
-* CI took 44 minutes, beside a whole sign-off on the same machine, against
-  the aim of 30.
+* CI on a clean clone of 0da3f21 with an empty HOME, alone on the machine,
+  passed 8 steps in 33 minutes (1,979 s), against the aim of about 30: the
+  sign-off command's checks of the routed layout take 23 of them, beside the
+  other steps, after 10 minutes of synthesis and layout. Beside a whole
+  sign-off on the same machine it took 44 minutes.
 
 ## Layout of the repository
 
