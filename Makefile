@@ -142,6 +142,7 @@ own-checks-layout:
 	$(MAKE) check-clock CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) check-scan SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) check-reset-netlist RESET_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) -j4 check-input-hold
 
 # A respin keeps the base's placement, so its floorplan is not checked
 # again. Its RTL and layout get the other checks, then the layer XOR against
@@ -202,3 +203,4 @@ include flow/respin_checks.mk
 include eco/eco.mk
 include tools/respin.mk
 include flow/recovery.mk
+include flow/input_hold.mk

@@ -71,7 +71,9 @@ if {$sdc_mode eq "func"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The layout repairs input hold without the data inputs' driver, as the top may drive them with any cell, and keeps it for setup
+set input_driver_analysis [expr {$sdc_mode eq "layout" ? "-max" : ""}]
+set_driving_cell {*}$input_driver_analysis -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 
 set_load  3 [get_ports s_req_tready]
 set_load 10 [get_ports {m_res_tvalid m_res_tdata[*] m_exc_tvalid m_exc_tdata[*]}]

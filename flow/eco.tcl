@@ -32,6 +32,19 @@ if {[dict size $spef] != [llength $::env(CORNERS)]} {
 dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
+
+# ---------------------------------------------------------------- constraints
+# The saved constraints count the port budgets from the reference register
+# chosen at the clock tree. They are read again, so that the budgets count
+# from the mean clock arrival on this extraction, as sign-off counts them,
+# and the flow's hold margins are set again.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+dict for {corner file} $spef {
+  read_spef -corner $corner $file
+}
+source [file join [file dirname [info script]] hold_margins.tcl]
+set_clock_uncertainty -hold 15 $hold_margin_pins
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 # ---------------------------------------------------------------- repair

@@ -2,11 +2,11 @@
 # hold_margins.tcl  Clock pins where hold repair keeps more in hand
 # ============================================================================
 # The memories' inputs need 50 ps of hold from typical-only views, and their
-# clock heads spread by a few ps after routing. Sign-off times the input
-# ports from a register near the clocks' mean arrival, which read 6 ps
-# earlier than the flow's budget at FF on a request port. Repair keeps 5 ps
-# more than the constraints' 10 ps of hold uncertainty at the clock pins of
-# the memories and of the registers that capture input ports.
+# clock heads spread by a few ps after routing. The registers that capture
+# input ports are repaired without the ports' drivers, against a reference
+# register that the port budgets take afresh on each extraction. Repair keeps
+# 5 ps more than the constraints' 10 ps of hold uncertainty at the clock pins
+# of the memories and of these registers.
 set hold_margin_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

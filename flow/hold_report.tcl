@@ -8,13 +8,17 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # Functional endpoints are told apart by what drives the chain of hold
-# buffers: a register on the same clock head as the endpoint, a register
-# under another head, or logic.
+# buffers: an input port through its buffers, a register on the same clock
+# head as the endpoint, a register under another head, or logic.
 proc functional_kind {buffer endpoint} {
   set driver ""
   set inst $buffer
   while {$driver eq ""} {
     set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      set ::hold_input_port [[lindex [$net getBTerms] 0] getName]
+      return input
+    }
     set source ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set source $iterm }
@@ -27,6 +31,16 @@ proc functional_kind {buffer endpoint} {
       set driver $inst
     }
   }
+  set stage $driver
+  while {[regexp {^(BUF|INV)} [[$stage getMaster] getName]]} {
+    set net [[$stage findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      set ::hold_input_port [[lindex [$net getBTerms] 0] getName]
+      return input
+    }
+    set stage [driver_of $net]
+    if {$stage eq ""} break
+  }
   set launch [$driver findITerm CLK]
   set capture [[$endpoint getInst] findITerm CLK]
   if {$launch eq "NULL" || [$driver findITerm GCLK] ne "NULL"} {
@@ -38,7 +52,8 @@ proc functional_kind {buffer endpoint} {
   return functional_other_head
 }
 
-set classes {scan 0 memory 0 port 0 functional_same_head 0 functional_other_head 0 functional_logic 0}
+set classes {scan 0 memory 0 port 0 input 0 functional_same_head 0 functional_other_head 0 functional_logic 0}
+set input_ports {}
 set buffers 0
 set flops 0
 foreach inst [$block getInsts] {
@@ -76,11 +91,18 @@ foreach inst [$block getInsts] {
     set class functional_logic
   }
   dict incr classes $class
+  if {$class eq "input"} {
+    regsub {\[\d+\]$} $::hold_input_port {} port
+    dict incr input_ports $port
+  }
 }
 utl::report [format "Hold buffers: %d for %d flops (one for %.1f flops)" $buffers $flops \
   [expr {$buffers ? double($flops) / $buffers : 0.0}]]
 dict for {class count} $classes {
   utl::report [format "Hold buffers: %-22s %6d" $class $count]
+}
+foreach port [lsort [dict keys $input_ports]] {
+  utl::report [format "Hold buffers: input %-16s %6d" $port [dict get $input_ports $port]]
 }
 
 # ---------------------------------------------------------------- needless chains
