@@ -28,7 +28,7 @@ FLOW_ARGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
 
-.PHONY: synth floorplan place cts route gds own-checks eco layout signoff check-floorplan check-floorplan-faults picture timing \
+.PHONY: synth floorplan place cts route finish gds own-checks eco layout routed-layout signoff check-floorplan check-floorplan-faults picture timing \
   signoff-runs respin-layout respin-stages respin-build own-checks-layout own-checks-respin
 
 # ---------------------------------------------------------------- stages
@@ -55,8 +55,11 @@ route:
 
 # The final report writes the DEF that sign-off reads, and the GDS is
 # merged from it.
-gds:
-	$(FLOW) do-finish do-gds
+finish:
+	$(FLOW) do-finish
+
+gds: finish
+	$(FLOW) do-gds
 
 # Timing repair on the routed layout, in place: the final report and the
 # GDS are written again from it. ECO_SPEF_DIR may name a folder of
@@ -68,12 +71,17 @@ eco:
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(FLOW) do-6_report do-gds
 
+# The ECO writes the final report and the GDS again, so the layout merges
+# the GDS once, after it.
 layout:
 	$(MAKE) floorplan
 	$(MAKE) place
+	$(MAKE) routed-layout
+
+routed-layout:
 	$(MAKE) cts
 	$(MAKE) route
-	$(MAKE) gds
+	$(MAKE) finish
 	$(MAKE) eco
 
 # ---------------------------------------------------------------- respin

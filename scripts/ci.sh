@@ -14,7 +14,7 @@ FINAL_DEF=$RESULTS/6_final.def
 ROUTED_NETLIST=$RESULTS/6_final.v
 TAIL_LINES=${CI_TAIL_LINES:-30}
 
-STEPS="model function layout floorplan early equivalence scan layout-checks"
+STEPS="model function placement floorplan early layout equivalence scan layout-checks"
 
 mkdir -p "$LOG_DIR"
 passed=0
@@ -101,17 +101,12 @@ step_beside function signoff run signoff/gelada_rru.toml --only lock,design,benc
   --out "$LOG_DIR/function"
 
 # ---------------------------------------------------------------- layout
-build_layout() {
-  make synth && make layout
+# The checks of the placed layout run beside the rest of the layout, so
+# that the checks of the routed layout later have the machine alone.
+build_placement() {
+  make synth && make floorplan && make place
 }
-step layout build_layout
-join_step function
-
-# ---------------------------------------------------------------- checks
-# The sign-off checks of the routed layout take longest and run beside the
-# project's own checks, which read the same layout and write elsewhere.
-step_beside layout-checks signoff run signoff/gelada_rru.toml \
-  --only constrained,sdc,exceptions,macros,grid,routing,slack --out "$LOG_DIR/layout"
+step placement build_placement
 
 step floorplan make check-floorplan STAGE=3_place
 
@@ -119,7 +114,17 @@ early_signoff() {
   make "$PWD/$PLACED_DEF" &&
     signoff run signoff/gelada_rru.toml --early "$PLACED_DEF" --out "$LOG_DIR/early"
 }
-step early early_signoff
+step_beside early early_signoff
+
+step layout make routed-layout
+join_step function
+join_step early
+
+# ---------------------------------------------------------------- checks
+# The sign-off checks of the routed layout take longest and run beside the
+# project's own checks, which read the same layout and write elsewhere.
+step_beside layout-checks signoff run signoff/gelada_rru.toml \
+  --only constrained,sdc,exceptions,macros,grid,routing,slack --out "$LOG_DIR/layout"
 
 step equivalence make equivalence EQUIVALENCE_NETLIST="$ROUTED_NETLIST"
 
