@@ -25,7 +25,30 @@ views_session = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(
 views_check = python3 scripts/views_check.py --views $(1) --def $(VIEWS_RESULTS)/6_final.def \
   --output $(VIEWS_OUTPUT) $(addprefix --file ,$(VIEWS_FILES))
 
-.PHONY: views views-respin views-check views-check-faults views-pins
+# Port timing of the models against the routed block
+VIEWS_MODEL_WORK       = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/model_check
+VIEWS_MODEL_EXCEPTIONS := scripts/views_model_exceptions.txt
+
+# Session: corner, side (flat or model), figures folder, models folder
+views_model_session = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEWS_CORNER=$(1) VIEWS_SIDE=$(2) VIEWS_SDC=$(VIEWS_SDC) VIEWS_FIGURES=$(3)/$(2)_$(1).txt \
+  VIEWS_MODEL=$(abspath $(4))/gelada_rru_$(1).lib VIEWS_WRAPPER=$(3)/wrapper_$(1).v \
+  VIEWS_FLAT=$(VIEWS_MODEL_WORK)/flat_$(1).txt \
+  $(FLOW) WORK_HOME=$(abspath $(VIEWS_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl \
+  RUN_LOG_NAME_STEM=views_model_$(2)_$(1)
+
+# Wrapper netlist and timing of each model, in the figures folder
+views_model_wrappers = for corner in $(VIEWS_CORNERS); do \
+    python3 scripts/views_model.py wrapper --model $(2)/gelada_rru_$$corner.lib --output $(1)/wrapper_$$corner.v || exit 1; \
+    $(call views_model_session,$$corner,model,$(1),$(2)) > /dev/null \
+      || { echo "FAIL  views model: the model session at $$corner ended with an error"; exit 1; }; \
+  done
+
+views_model_compare = python3 scripts/views_model.py compare --layout $(FLOW_VARIANT) \
+  --def $(VIEWS_RESULTS)/6_final.def --flat $(VIEWS_MODEL_WORK) --model $(1) \
+  --exceptions $(VIEWS_MODEL_EXCEPTIONS) --summary $(1)/summary.txt
+
+.PHONY: views views-respin views-check views-check-faults views-pins views-model-check views-model-check-faults
 
 # ---------------------------------------------------------------- views
 views:
@@ -44,6 +67,7 @@ views:
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/gelada_rru.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/gelada_rru.v
 	$(call views_check,$(VIEWS_DIR))
+	$(MAKE) --no-print-directory views-model-check
 
 # Each respin revision from its own layout, into build/views/REVISION
 views-respin:
@@ -53,6 +77,19 @@ views-respin:
 
 views-check:
 	$(call views_check,$(VIEWS_DIR))
+
+# The flat sessions time the routed block with the views' parasitics, the
+# model sessions each model in a wrapper, all under VIEWS_SDC.
+views-model-check:
+	@test -s $(VIEWS_SDC) || { echo "FAIL  views model: $(VIEWS_SDC) is missing, run make views"; exit 1; }
+	rm -rf $(VIEWS_MODEL_WORK)
+	mkdir -p $(VIEWS_MODEL_WORK)
+	for corner in $(VIEWS_CORNERS); do \
+	  $(call views_model_session,$$corner,flat,$(VIEWS_MODEL_WORK),$(VIEWS_DIR)) > /dev/null \
+	    || { echo "FAIL  views model: the flat session at $$corner ended with an error"; exit 1; }; \
+	done
+	$(call views_model_wrappers,$(VIEWS_MODEL_WORK),$(VIEWS_DIR))
+	$(call views_model_compare,$(VIEWS_MODEL_WORK))
 
 # ---------------------------------------------------------------- faults
 # The checks must fail on a views folder with the SS and FF models swapped,
@@ -76,6 +113,33 @@ views-check-faults:
 	grep "^FAIL  views: gelada_rru_tt.lib: missing s_req_tvalid; extra s_req_tvalid_renamed" $(VIEWS_FAULTS)/port.log
 	! $(call views_check,$(VIEWS_FAULTS)/missing) > $(VIEWS_FAULTS)/missing.log 2>&1
 	grep "^FAIL  views: missing or empty: gelada_rru_ff.spef" $(VIEWS_FAULTS)/missing.log
+
+# The model check must fail on the SS model with the hold of
+# s_req_tdata[34] raised by 3 ps, and on the TT model with a port renamed.
+# Both are timed against the flat figures of views-model-check.
+VIEWS_MODEL_FAULTS = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/model_faults
+
+views-model-check-faults:
+	@test -s $(VIEWS_MODEL_WORK)/flat_ff.txt || { echo "FAIL  views model: no flat timing in $(VIEWS_MODEL_WORK), run make views-model-check"; exit 1; }
+	rm -rf $(VIEWS_MODEL_FAULTS)
+	for fault in arc port; do \
+	  mkdir -p $(VIEWS_MODEL_FAULTS)/$$fault/models; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    ln -s $(abspath $(VIEWS_DIR))/gelada_rru_$$corner.lib $(VIEWS_MODEL_FAULTS)/$$fault/models/; \
+	  done; \
+	done
+	rm $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib
+	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ss.lib \
+	  --output $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib \
+	  --pin 's_req_tdata[34]' --timing-type hold_rising --table rise_constraint --shift 3
+	sed 's/pin("s_req_tvalid")/pin("s_req_tvalid_renamed")/' $(VIEWS_DIR)/gelada_rru_tt.lib \
+	  > $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib
+	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/arc,$(VIEWS_MODEL_FAULTS)/arc/models)
+	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/port,$(VIEWS_MODEL_FAULTS)/port/models)
+	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/arc) > $(VIEWS_MODEL_FAULTS)/arc.log 2>&1
+	grep "^FAIL  views model: ss hold s_req_tdata\[34\] rise: model" $(VIEWS_MODEL_FAULTS)/arc.log
+	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/port) > $(VIEWS_MODEL_FAULTS)/port.log 2>&1
+	grep "^FAIL  views model: tt s_req_tvalid: not found in the model timing" $(VIEWS_MODEL_FAULTS)/port.log
 
 # ---------------------------------------------------------------- document
 # Pin and supply tables
