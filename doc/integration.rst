@@ -257,6 +257,32 @@ of ``m_res_tvalid`` (10 fF, ideal clock edge) must exceed the clock insertion, s
 740 ps period, and fall from SS through TT to FF. ``make views-check-faults`` shows each check
 failing on a folder with the SS and FF models swapped, a port renamed and a file missing.
 
+Each timing model is then checked port by port against the routed block (``make
+views-model-check``, which ``make views`` runs). At each corner the block is timed flat with that
+corner's SPEF of the views, and the model alone in a wrapper that holds one instance of it. Both
+sessions read the constraints that the models were written from, with only that corner's
+libraries loaded. The port budgets count from the clock latency of a register inside the block,
+which the wrapper does not have, so each budget is set in the wrapper at the time that the flat
+timing finds at the port, and the check fails if the two differ. The figures below are compared,
+each with the clock and the inputs ideal at the ports and the outputs at their loads of section 4.
+
+================================  ==================================================================
+Figure                            Compared with, in the flat block
+================================  ==================================================================
+Setup and hold of every input     the worst check over the registers the input reaches, rise and fall
+Early and late clock-to-output    the earliest and latest arrival at the output, rise and fall
+Clock tree paths of clk and pclk  the least and greatest clock latency over the clock's sinks
+================================  ==================================================================
+
+A figure passes if the model is within 1% of the flat figure or 0.5 ps, whichever is larger. The
+check fails on any figure beyond this bar, on a port that either side lacks, on a figure that only
+one side times, and on a session that ends with an error. It writes the largest difference per
+corner and figure, with its port, to build/views/work/REVISION/model_check/summary.txt. A figure
+that differs by the model's method is listed by port in scripts/views_model_exceptions.txt with
+its cause and reason, and passes only if the difference less that cause is within the bar.
+``make views-model-check-faults`` shows the check failing on an SS model whose hold of
+``s_req_tdata[34]`` is raised by 3 ps, and on a TT model with a port renamed.
+
 Files
 -----
 
@@ -290,11 +316,26 @@ Timing models
 
 The models are extracted in the func mode, with ``test_mode`` and ``scan_en`` held low. They are
 written from the func constraints without the port drivers, because a model counts the clock port's
-driver into every arc, and the top times its own drivers. The models carry the block's delays
-without the block's on-chip variation derate of 5%, and the top's derate applies to the block as
-to any cell. This was seen on the base layout of release 1.1, where the model's clock-to-output of
-``m_res_tvalid`` at SS (520.8 ps) matches the path's arrival of 547.0 ps with the late derate of
-1.05 taken off (521.0 ps), within 1 ps.
+driver into every arc, and the top times its own drivers.
+
+The clock-to-output arcs and the clock tree paths carry the block's delays without the block's
+on-chip variation derate of 5%, and the top's derate applies to them as to any cell. The setup and
+hold of the inputs, the minimum period and the minimum pulse width are written with the derate,
+because a top's derate of cell delays does not reach timing checks. At SS on the base of release
+1.1, the hold of ``s_req_tdata[152]`` is 144.0 ps with the derate and 118.9 ps without it. The
+macros' derate of 10% enters no port figure. Timed with that derate alone, no port figure of the
+block moves by 0.01 ps, and it changes only the minimum period of the models. The model check
+therefore compares setup and hold with the block timed under the derates of the constraints, and
+the clock-to-output and the clock tree paths with the block timed without any derate. On the
+three layouts of release 1.1, every port figure but the setup of the two reset inputs below
+agrees within 0.6 ps (run model_check_1).
+
+The reset inputs ``rst_n`` and ``presetn`` are bounded by 740 ps to their synchronizers with the
+clock latency ignored. The model's setup of these pins counts from the clock pin and holds the
+synchronizer's clock latency (280 ps for ``rst_n`` at SS), which the same bound on the model no
+longer takes off, so that bound is looser by the latency. A top that keeps the bound must take the
+model's ``max_clock_tree_path`` of the pin's clock off the 740 ps. The model check lists both pins
+for this cause and passes them only where the difference is the latency within the bar.
 
 The models leave out the path exceptions that name an end point, which are the 740 ps bounds
 between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc depends

@@ -77,4 +77,6 @@ recovery_1.rst            power and area of the base by cause, release 1.0
                           against 1.1, with the trials e1 to e10
 release_1.rst             the release runs of release 1.0
 release_2.rst             the release runs of release 1.1
+model_check_1.rst         the timing models of release 1.1 against the
+                          routed layouts, port by port
 ========================  ===================================================
