@@ -106,8 +106,9 @@ respin-stages:
 
 # The whole sign-off from a clean checkout: synthesis and layout of the base,
 # each respin revision's tree, synthesis and metal change, the sign-off
-# command on the base and both revisions, and the project's own checks on
-# every layout with each revision's layer XOR and spare-cell map.
+# command on the base and both revisions, the project's own checks on every
+# layout with each revision's layer XOR and spare-cell map, and the hand-off
+# views of all three with their timing models checked against the layout.
 FINAL_DEF := $(RESULTS)/6_final.def
 RESPIN_TREE_DIR := build/respin/$(RESPIN_VARIANT)/tree
 SIGNOFF_FLAGS ?=
@@ -126,6 +127,8 @@ signoff:
 	  for variant in $(RESPIN_VARIANTS); do \
 	    $(MAKE) own-checks-respin RESPIN_VARIANT=$$variant || status=1; \
 	  done; \
+	  $(MAKE) views || status=1; \
+	  $(MAKE) views-respin || status=1; \
 	  exit $$status
 
 signoff-runs:
