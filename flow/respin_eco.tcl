@@ -10,6 +10,10 @@
 # Every instance is realized by the nearest free spare of its kind to the
 # hooks of its part (the instance name up to the first underscore). No cell
 # is added, moved or resized.
+# The gates that take over a base net and the flops that feed them are
+# realized first, for every part, and the rest after them in file order.
+# They lie on the paths of the base's setup reserve, and the first part
+# would otherwise take the spares nearest to the next part's hooks.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -29,12 +33,14 @@ foreach net [$block getNets] {
 }
 set registers {}
 set spares {}
+set masters {}
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   regsub {\$.*$} $name {} register
   dict set registers $register $inst
   if {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} $name -> group kind]} {
     dict set spares $inst [list $group $kind]
+    dict set masters $kind [$inst getMaster]
   }
 }
 
@@ -144,10 +150,45 @@ foreach file $::env(RESPIN_PATCHES) {
     }
   }
 
+  # Critical gates: the new drivers of taken-over nets and their flops
+  set drivers {}
+  foreach cell $cells {
+    lassign $cell name kind connections
+    if {![dict exists $masters $kind]} {
+      utl::error FLW 978 "The base has no spare of kind $kind for $name."
+    }
+    dict for {pin wire} $connections {
+      set terminal [[dict get $masters $kind] findMTerm $pin]
+      if {$terminal ne "NULL" && [$terminal getIoType] eq "OUTPUT"} {
+        dict set drivers $wire $cell
+      }
+    }
+  }
+  set critical {}
+  dict for {port entry} $drives {
+    if {[lindex $entry 0] ne "takeover" || ![dict exists $drivers $port]} continue
+    lassign [dict get $drivers $port] name kind connections
+    dict set critical $name 1
+    foreach wire [dict values $connections] {
+      if {![dict exists $drivers $wire]} continue
+      lassign [dict get $drivers $wire] source source_kind
+      if {[[dict get $masters $source_kind] isSequential]} {
+        dict set critical $source 1
+      }
+    }
+  }
+  set order {}
+  foreach first {1 0} {
+    foreach cell $cells {
+      if {[dict exists $critical [lindex $cell 0]] == $first} {
+        lappend order $cell
+      }
+    }
+  }
+
   # Spares: the nearest free one of each kind to its part's hooks
   set chosen {}
-  set list_file [open $::env(RESULTS_DIR)/eco_cells_change$change.txt w]
-  foreach cell $cells {
+  foreach cell $order {
     lassign $cell name kind connections
     set part [lindex [split $name _] 0]
     set sum_x 0
@@ -174,10 +215,16 @@ foreach file $::env(RESPIN_PATCHES) {
     set spare [lindex $best 1]
     dict set chosen $spare 1
     dict set realized $name $spare
-    puts $list_file [plain [$spare getName]]
-    utl::report [format "Respin %s: %-28s on %-24s %6.1f um from its hooks" $module $name \
-      [plain [$spare getName]] [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}]]
+    utl::report [format "Respin %s: %-28s on %-24s %6.1f um from its hooks%s" $module $name \
+      [plain [$spare getName]] [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}] \
+      [expr {[dict exists $critical $name] ? ", critical" : ""}]]
     incr changed_cells
+  }
+
+  # The list keeps the file's order, which the equivalence reads.
+  set list_file [open $::env(RESULTS_DIR)/eco_cells_change$change.txt w]
+  foreach cell $cells {
+    puts $list_file [plain [[dict get $realized [lindex $cell 0]] getName]]
   }
   close $list_file
 
