@@ -103,6 +103,15 @@ The steps below hold for each pipe. Cell and net names inside the gate modules a
 4. Move the D pin of ``u_pass_end.end_status[2]`` from its tie-low net to the output of the
    blackhole's last inverter. The tie cell stays in place.
 
+flow/respin_eco.tcl realizes every gate on the nearest free spare of its kind to the hooks of its
+pipe, the mean place of the base cells that its ports hook to (the driver of each hook net and each
+hooked register). The gates that take over a base net and the flops that feed them come first, in
+both pipes: for the grant limit, each pipe's AOI22 on ``head_first`` and its limit flop. The other
+gates follow in the order of the gate module. Pipe 0 is realized first, so it takes a spare that is
+the nearest for both pipes. On the release 1.1 base this is the one AOI22 of group 23, and pipe 1's
+AOI22 goes to group 65 (runs/respin_trial_2.rst). The blackhole takes over no net, so its gates keep
+the order of eco/blackhole.v.
+
 5. Files and targets
 ====================
 

@@ -72,6 +72,8 @@ correlation_1.rst         the flow's timing against sign-off's on one path
 memory_clock_1.rst        every memory's clock against its capture registers
 merge_slack_1.rst         setup slack kept for the respin at the merges
 respin_trial_1.rst        both respin changes tried on routed bases
+respin_trial_2.rst        the head_first gates of the respin realized first,
+                          on the release 1.1 base
 equivalence_respin_1.rst  the routed respins proved equal to their RTL
 recovery_1.rst            power and area of the base by cause, release 1.0
                           against 1.1, with the trials e1 to e10
