@@ -44,7 +44,7 @@ NAME_RULES = [
     ("fill",               re.compile(r"^FILLER_\d+_\d+$")),
 ]
 
-HOLD_CLASSES = ["scan", "memory", "port", "functional_same_head", "functional_other_head", "functional_logic"]
+HOLD_CLASSES = ["scan", "memory", "port", "input", "functional_same_head", "functional_other_head", "functional_logic"]
 
 # Table rows: class, heading of its group, label
 ROWS = [
@@ -64,6 +64,7 @@ ROWS = [
     ("hold_scan",           "Hold buffers",      "Scan links"),
     ("hold_memory",         "Hold buffers",      "Memory inputs"),
     ("hold_port",           "Hold buffers",      "Output ports"),
+    ("hold_input",          "Hold buffers",      "Input ports"),
     ("hold_functional_same_head",  "Hold buffers", "Register to register, same head"),
     ("hold_functional_other_head", "Hold buffers", "Register to register, other head"),
     ("hold_functional_logic",      "Hold buffers", "Behind logic"),
@@ -294,12 +295,22 @@ def hold_class(layout, masters, buffer):
         driver = None
         instance = buffer
         while driver is None:
-            source = layout.driver(layout.pin_net.get((instance, "A")), masters)
+            net = layout.pin_net.get((instance, "A"))
+            if net in layout.ports:
+                return "input"
+            source = layout.driver(net, masters)
             if source is None:
                 return "functional_logic"
             instance = source[0]
             if not HOLD.match(instance):
                 driver = instance
+        stage = driver
+        while stage is not None and re.match(r"^(BUF|INV)", components[stage]):
+            net = layout.pin_net.get((stage, "A"))
+            if net in layout.ports:
+                return "input"
+            source = layout.driver(net, masters)
+            stage = source[0] if source else None
         pins = masters[components[driver]].pins
         if "CLK" not in pins or "GCLK" in pins:
             return "functional_logic"
