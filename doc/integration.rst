@@ -154,11 +154,13 @@ The block was closed with ``clk`` and ``pclk`` driven by a ``BUFx4_ASAP7_75t_L``
 input by a ``BUFx2_ASAP7_75t_L``. ``rst_n`` and ``presetn`` have no budget against a clock. Each
 enters a two-stage synchronizer, and its delay to it is bounded by 740 ps without clock latency.
 
-Hold at the request ports is the closest margin of the block. With the ``BUFx2_ASAP7_75t_L``
-driver, sign-off finds +3.5 ps at FF into the ingress registers (run signoff_7). The FF timing
-model, which has no driver on its ports, reads 3.1 ps short on ``s_req_tdata[34]``. A top that
-drives these ports more strongly, or holds them for less than the mean clock arrival, must check
-their hold with the model's FF view.
+Every input meets hold at SS, TT and FF, in the func and shift modes, both with these drivers and
+with none, against its minimum delay of 0 from the mean clock arrival and the 10 ps hold
+uncertainty (run input_hold_1). The layout repairs the registers that capture input ports without
+the drivers, so their hold does not rest on the driver's delay, and a top may drive any input with
+any cell. Without drivers, the closest input at FF is ``paddr[11]`` (+11.3 ps), and the request
+ports have +11.9 ps. The timing models give the same hold constraints within 0.01 ps
+(``make views``).
 
 
 Resets and APB

@@ -81,4 +81,6 @@ release_1.rst             the release runs of release 1.0
 release_2.rst             the release runs of release 1.1
 model_check_1.rst         the timing models of release 1.1 against the
                           routed layouts, port by port
+input_hold_1.rst          hold at the inputs with and without the port
+                          drivers, release 1.1 against the rebuilt base
 ========================  ===================================================
