@@ -8,36 +8,40 @@ for hold, in ps. Figures before detailed routing come from the flow's own
 reports with placement or global-route parasitics, and those of a sign-off run
 from the sign-off command's extraction.
 
-===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
-Run          Commit     Stage reached    WNS         TNS     Hold     Overflow    DRC    Area
-===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
-synth_1      fea814e    synthesis        +8.6 [1]    0       n/a      n/a         n/a    36,070 um2 [2]
-place_1      e4e6b1f    placement        -22.2       -70     n/a      n/a         n/a    63.3% util.
-route_1      6917027    GDS              +35.1       0       +9.2     0           0      66% util.
-signoff_1    6917027    sign-off         +11.0       0       +7.7     0           0      12,569 um2 cells
-signoff_2    ce9932d    sign-off         +27.6       0       +6.4     0           0      12,663 um2 cells
-signoff_3    eb80d6a    sign-off         -1.0        -1.0    +6.7     0           0      12,694 um2 cells
-signoff_4    986837d    sign-off         -1.0        -1.0    +11.0    0           0      12,926 um2 cells
-signoff_5    df3b642    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
-respin_1     df3b642    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
-signoff_6    130794a    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
-respin_2     130794a    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
-e1           c248cdd+   GDS [3]          +18.0       0       +8.6     0           0      4,954 hold buffers
-e2           c248cdd+   GDS [3]          +8.1        0       +4.3     0           0      2,981 hold buffers
-e3           c248cdd+   GDS [3]          +10.3       0       +4.3     0           0      1,740 hold buffers
-e4           c248cdd+   GDS [3]          +14.6       0       +4.5     0           0      2,595 hold buffers
-e6           c248cdd+   GDS [3]          +16.7       0       +5.5     0           0      1,934 hold buffers
-e7           c248cdd+   GDS [3]          +9.0        0       +4.1     0           0      1,776 hold buffers
-e8           c248cdd+   GDS [3]          +8.2        0       +4.3     0           0      2,675 hold buffers
-e9           c248cdd+   GDS [3]          +14.8       0       +4.5     0           0      2,796 hold buffers
-e10          c248cdd+   GDS [3]          +10.6       0       +5.1     0           0      2,155 hold buffers
-signoff_7    86d1f85    sign-off         +17.8       0       +3.5     0           0      11,686 um2 cells
-respin_4     86d1f85    sign-off [4]     +17.8       0       +3.3     0           0      11,686 um2 cells
-respin_4     86d1f85    sign-off [4]     +17.8       0       +3.4     0           0      11,686 um2 cells
-release_2    5c3bfc3    release [5]      +17.8       0       +3.5     0           0      11,686 um2 cells
-release_2    5c3bfc3    release [5]      +17.8       0       +3.3     0           0      11,686 um2 cells
-release_2    5c3bfc3    release [5]      +17.8       0       +3.4     0           0      11,686 um2 cells
-===========  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+Run           Commit     Stage reached    WNS         TNS     Hold     Overflow    DRC    Area
+============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+synth_1       fea814e    synthesis        +8.6 [1]    0       n/a      n/a         n/a    36,070 um2 [2]
+place_1       e4e6b1f    placement        -22.2       -70     n/a      n/a         n/a    63.3% util.
+route_1       6917027    GDS              +35.1       0       +9.2     0           0      66% util.
+signoff_1     6917027    sign-off         +11.0       0       +7.7     0           0      12,569 um2 cells
+signoff_2     ce9932d    sign-off         +27.6       0       +6.4     0           0      12,663 um2 cells
+signoff_3     eb80d6a    sign-off         -1.0        -1.0    +6.7     0           0      12,694 um2 cells
+signoff_4     986837d    sign-off         -1.0        -1.0    +11.0    0           0      12,926 um2 cells
+signoff_5     df3b642    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
+respin_1      df3b642    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
+signoff_6     130794a    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
+respin_2      130794a    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
+e1            c248cdd+   GDS [3]          +18.0       0       +8.6     0           0      4,954 hold buffers
+e2            c248cdd+   GDS [3]          +8.1        0       +4.3     0           0      2,981 hold buffers
+e3            c248cdd+   GDS [3]          +10.3       0       +4.3     0           0      1,740 hold buffers
+e4            c248cdd+   GDS [3]          +14.6       0       +4.5     0           0      2,595 hold buffers
+e6            c248cdd+   GDS [3]          +16.7       0       +5.5     0           0      1,934 hold buffers
+e7            c248cdd+   GDS [3]          +9.0        0       +4.1     0           0      1,776 hold buffers
+e8            c248cdd+   GDS [3]          +8.2        0       +4.3     0           0      2,675 hold buffers
+e9            c248cdd+   GDS [3]          +14.8       0       +4.5     0           0      2,796 hold buffers
+e10           c248cdd+   GDS [3]          +10.6       0       +5.1     0           0      2,155 hold buffers
+signoff_7     86d1f85    sign-off         +17.8       0       +3.5     0           0      11,686 um2 cells
+respin_4      86d1f85    sign-off [4]     +17.8       0       +3.3     0           0      11,686 um2 cells
+respin_4      86d1f85    sign-off [4]     +17.8       0       +3.4     0           0      11,686 um2 cells
+release_2     5c3bfc3    release [5]      +17.8       0       +3.5     0           0      11,686 um2 cells
+release_2     5c3bfc3    release [5]      +17.8       0       +3.3     0           0      11,686 um2 cells
+release_2     5c3bfc3    release [5]      +17.8       0       +3.4     0           0      11,686 um2 cells
+input_hold_1  6442d58    sign-off [6]     +27.7       0       +3.3     0           0      2,180 hold buffers
+signoff_8     57da37d    release [7]      +27.7       0       +3.3     0           0      11,697 um2 cells
+respin_5      57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
+respin_5      57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
+============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
 [2] Cells and macros, from the synthesis area report.
@@ -47,10 +51,15 @@ final report. e10 is the flow of cd77054.
 [4] gelada_rru_respin1 in the first row, gelada_rru_respin in the second.
 [5] Sign-off with the release bars, on a clean build: gelada_rru,
 gelada_rru_respin1 and gelada_rru_respin in that order.
+[6] The slack and electrical groups of the sign-off command alone, on the
+base rebuilt with the input hold fix before the other changes of release
+1.2.
+[7] Whole sign-off with the release bars and --record, on a clean build, the
+runs of release 1.2 (runs/release_3.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
-signoff_7.rst, respin_1.rst to respin_4.rst, recovery_1.rst and the release
-records release_1.rst and release_2.rst. signoff_5 and respin_1 come
+signoff_8.rst, respin_1.rst to respin_5.rst, recovery_1.rst, input_hold_1.rst
+and the release records release_1.rst to release_3.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -58,7 +67,10 @@ from one ``make signoff`` on a clean checkout of 86d1f85, the layouts of
 release 1.1, with respin1 signed off as gelada_rru_respin1 for the first
 time. release_2 comes from one ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean checkout of 5c3bfc3, the commit that marks release 1.1, with the same
-figures. runs/signoff.csv holds the main figures of each configuration, which the
+figures. signoff_8 and respin_5 come from one ``make signoff
+SIGNOFF_FLAGS="--record --release"`` on a clean checkout of 57da37d, the
+commit that marks release 1.2, whose sign-off runs are also its release runs
+(release_3.rst). runs/signoff.csv holds the main figures of each configuration, which the
 sign-off command's record check compares with each later run.
 
 The closure of the base, by cause, and the proof of the respins are recorded
@@ -74,11 +86,14 @@ merge_slack_1.rst         setup slack kept for the respin at the merges
 respin_trial_1.rst        both respin changes tried on routed bases
 respin_trial_2.rst        the head_first gates of the respin realized first,
                           on the release 1.1 base
+respin_trial_3.rst        the head_first gates placed by their own hooks,
+                          on the release 1.2 base (not in release 1.2)
 equivalence_respin_1.rst  the routed respins proved equal to their RTL
 recovery_1.rst            power and area of the base by cause, release 1.0
                           against 1.1, with the trials e1 to e10
 release_1.rst             the release runs of release 1.0
 release_2.rst             the release runs of release 1.1
+release_3.rst             the release runs of release 1.2
 model_check_1.rst         the timing models of release 1.1 against the
                           routed layouts, port by port
 input_hold_1.rst          hold at the inputs with and without the port

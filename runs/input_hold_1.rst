@@ -30,19 +30,19 @@ with the scan enable held high. ``scan_en`` and ``test_mode`` are held by
 case analysis in both sign-off modes and have no hold check there; the
 layout mode times the hold of ``scan_en`` alone.
 
-======================  ======  ==========  =============  =========  =========
-Group, worst port       Driver  Slack (ps)  Clock less     Path (ps)  Hold (ps)
+======================  ======  ==========  ==============  =========  =========
+Group, worst port       Driver  Slack (ps)  Clock less      Path (ps)  Hold (ps)
 at FF                                       reference (ps)
-======================  ======  ==========  =============  =========  =========
-request,                none    -3.56       32.3           38.5       -0.25
+======================  ======  ==========  ==============  =========  =========
+request,                none    -3.56       32.3            38.5       -0.25
 ``s_req_tdata[34]``
-request,                BUFx2   +3.15       35.1           56.8       8.51
+request,                BUFx2   +3.15       35.1            56.8       8.51
 ``s_req_tdata[67]``
-``m_res_tready``        none    +12.51      26.1           55.5       6.92
-``m_exc_tready``        none    +3.42       26.1           46.4       6.86
-APB, ``pwdata[1]``      none    +11.69      10.3           35.1       3.14
-scan, ``scan_in[15]``   none    +6.14       13.5           32.1       2.49
-======================  ======  ==========  =============  =========  =========
+``m_res_tready``        none    +12.51      26.1            55.5       6.92
+``m_exc_tready``        none    +3.42       26.1            46.4       6.86
+APB, ``pwdata[1]``      none    +11.69      10.3            35.1       3.14
+scan, ``scan_in[15]``   none    +6.14       13.5            32.1       2.49
+======================  ======  ==========  ==============  =========  =========
 
 The capture clock at the ingress registers arrives 26 to 35 ps after the
 reference arrival at FF. About 20 ps of this is the on-chip variation

@@ -198,5 +198,11 @@ Only the slack and electrical groups of sign-off ran, so the frozen,
 routing, DRC, LVS, power and IR checks of the new layouts were not run.
 The respin revision was not built with 87f4224, and no own checks ran on
 its layout of respin1. The paths of the ring flops, which took other
-spares, were read only through sign-off's slack group. The base was not rebuilt, and neither were the
-respin trees and their synthesis before the sign-off runs.
+spares, were read only through sign-off's slack group. The base was not
+rebuilt, and neither were the respin trees and their synthesis before the
+sign-off runs.
+
+Release 1.2 keeps the script of runs/respin_5.rst. The script of this trial
+stands on the branch respin-trial3 (commits 87f4224 and 19b7609, with the
+spare maps that its own checks wrote in 7dac264) for the next release, whose
+whole sign-off must pass with it.
