@@ -330,7 +330,8 @@ block moves by 0.01 ps, and it changes only the minimum period of the models. Th
 therefore compares setup and hold with the block timed under the derates of the constraints, and
 the clock-to-output and the clock tree paths with the block timed without any derate. On the
 three layouts of release 1.1, every port figure but the setup of the two reset inputs below
-agrees within 0.6 ps (run model_check_1).
+agrees within 0.6 ps (run model_check_1), and on those of release 1.2 within 0.63 ps (run
+signoff_8).
 
 The reset inputs ``rst_n`` and ``presetn`` are bounded by 740 ps to their synchronizers with the
 clock latency ignored. The model's setup of these pins counts from the clock pin and holds the
