@@ -77,7 +77,7 @@ that the release runs compare with were written by `signoff run --record`
 on an earlier build of the same inputs, whose three routed layouts are byte
 for byte those of the clean build.
 
-**Release 1.2** is marked on commit 57da37d, the state that these runs signed
+**Release 1.2** is marked on commit 57da37d (tag release-1.2), the state that these runs signed
 off. Against release 1.1 it changes the block's boundary as the top sees it,
 and the order in which the respin script takes its spares:
 
@@ -123,8 +123,9 @@ checks of the placed layout running beside the routing, so that the
 routed layout's checks no longer share the machine with them, and from
 one GDS merge in the layout instead of two.
 
-**Release 1.1** stays marked on commit 5c3bfc3 (runs/release_2.rst) and
-**release 1.0** on commit 8043810 (runs/release_1.rst). `make signoff` on
+**Release 1.1** stays marked on commit 5c3bfc3 (tag release-1.1,
+runs/release_2.rst) and **release 1.0** on commit 8043810 (tag release-1.0,
+runs/release_1.rst). `make signoff` on
 either commit still rebuilds it.
 
 Open:
