@@ -12,6 +12,19 @@ if {![info exists sdc_mode]} {
     set sdc_mode layout
 }
 
+# Speed grade. The block signs off at the specification's 740 ps (1.35 GHz)
+# and at 689 ps (1.45 GHz) with one layout. A sign-off mode names its grade
+# in speed_grade; the layout closes against the faster one, so that both
+# grades are met by the same cells and wires.
+if {![info exists speed_grade]} {
+    set speed_grade [expr {$sdc_mode eq "layout" ? 1450 : 1350}]
+}
+switch -- $speed_grade {
+    1350    { set core_period 740 }
+    1450    { set core_period 689 }
+    default { error "gelada_rru.sdc: speed_grade is 1350 or 1450, not $speed_grade" }
+}
+
 if {$sdc_mode eq "shift"} {
     set clk_period        10000
     set request_budget    4000
@@ -19,14 +32,14 @@ if {$sdc_mode eq "shift"} {
     set exception_budget  4000
     set test_budget       4000
 } else {
-    set clk_period        740
+    set clk_period        $core_period
     set request_budget    300
     set result_budget     370
     set exception_budget  330
     set test_budget       300
 }
 set apb_budget            4500
-set async_bound           740
+set async_bound           $core_period
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -137,8 +150,8 @@ if {$sdc_mode eq "layout"} {
     # The layout keeps its hold checks alone, so that repair does not spend setup on it at the 740 ps period.
     set_false_path -setup -from [get_ports scan_en]
     # The respin's grant limit drives each merge's head_first net from a spare flop and gate instead of the queue's head_valid
-    # register. The layout keeps 100 ps of setup slack on every path through the net for them.
-    set_max_delay [expr {$clk_period - 100}] -through [get_nets *u_merge.head_first]
+    # register, which costs 104 to 132 ps at SS. The layout keeps 140 ps of setup slack on every path through the net for them.
+    set_max_delay [expr {$clk_period - 140}] -through [get_nets *u_merge.head_first]
 }
 
 # ----------------------------------------------------------------------------
