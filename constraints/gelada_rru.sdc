@@ -147,7 +147,7 @@ if {$sdc_mode eq "layout"} {
     # Chain 15 shifts on pclk, whose enable is set well ahead of the first shift edge, so only the clk registers time it here
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
     # scan_en is constant in the functional mode and switches only in the shift mode's 10 ns period, where the sign-off times it.
-    # The layout keeps its hold checks alone, so that repair does not spend setup on it at the 740 ps period.
+    # The layout keeps its hold checks alone, so that repair does not spend setup on it at the core period.
     set_false_path -setup -from [get_ports scan_en]
     # The respin's grant limit drives each merge's head_first net from a spare flop and gate instead of the queue's head_valid
     # register, which costs 104 to 132 ps at SS. The layout keeps 140 ps of setup slack on every path through the net for them.
