@@ -683,3 +683,132 @@ The merge decision takes one cycle, about twelve gates with its select fanout, a
 hold margin at FF, so hold buffers are budgeted in the area. LVT is the base flavour. SLVT serves
 the critical paths (the trie decode and the merge select) up to 32% of the cells, and RVT takes the
 paths with slack.
+
+
+1.45 GHz speed grade
+====================
+
+Grades
+------
+
+The block serves two speed grades, 1.35 GHz (740 ps at SS) and 1.45 GHz (689 ps at SS), from one
+layout. The constraints take the Tcl variable ``speed_grade`` (1350 or 1450), and the layout closes
+against 1450. Each configuration is signed off at 740 ps against signoff/gelada_rru.limits.toml and
+at 689 ps against signoff/gelada_rru_1450.limits.toml, the latter by signoff/gelada_rru_1450.toml,
+signoff/gelada_rru_respin1_1450.toml and signoff/gelada_rru_respin_1450.toml. The two grades are
+compared below.
+
+==========================================  ==========================  ==========================
+Item                                        1.35 GHz                    1.45 GHz
+==========================================  ==========================  ==========================
+clk period, func mode, SS                   740 ps                      689 ps
+Crossings and asynchronous inputs           740 ps                      689 ps
+(maximum delay)
+Macro power of the IR estimate,             2.5 / 1.5 mW                2.69 / 1.62 mW
+256x128 / other macros
+Port budgets, request / result /            300 / 370 / 330 ps,         the same
+exception, APB                              4.5 ns
+Uncertainty, setup / hold, OCV              25 / 10 ps, 5%              the same
+Corners                                     SS, TT, FF                  the same
+pclk and scan shift clock                   100 MHz                     the same
+Clock insertion / skew                      380 / 60 ps at most         the same
+SLVT share                                  32% of cells at most        the same
+Static IR drop                              3% per rail at most         the same
+Outline and pins                            section 8                   the same
+Direct hit / four-pass request              40 cycles / 128 reorder     the same
+                                            entries
+Throughput at two passes a request          880 per 1,000 cycles        the same
+==========================================  ==========================  ==========================
+
+The 1.45 GHz macro figures are those of 1.35 GHz scaled by 740/689 and rounded up. The cycle counts
+do not change. At 1.45 GHz the line rate of section 13.1 needs 0.82 requests a cycle.
+
+Trie level timing at 689 ps
+---------------------------
+
+The macro read, the address setup and the uncertainty do not scale with the period, so the whole
+51 ps comes out of the logic of each cycle. The two cycles of section 13.4 are budgeted below for
+each grade at SS, in ps. The terms of each cycle add up to the period.
+
+=======  ===================================================  ==========  ==========
+Cycle    Work                                                 740 ps      689 ps
+=======  ===================================================  ==========  ==========
+Read     macro clock to read data (estimate)                  240         240
+Read     skip-length select of the key window, skip compare,  about 450   about 399
+         running population counts of both bitmaps
+Read     node register setup                                  about 25    about 25
+Read     uncertainty                                          25          25
+Decode   node register clock to output                        about 75    about 75
+Decode   child select, base add, hop of about 30 um           585         about 534
+Decode   macro address setup (estimate)                       55          55
+Decode   uncertainty                                          25          25
+=======  ===================================================  ==========  ==========
+
+No pipeline stage is added. A stage on every trie level would add eight cycles to each pass, so a
+recirculation would take 33 cycles and a four-pass request 136 (104 in section 13.3, 103 in the
+testbench), more than the 128 reorder entries. The 51 ps is found within each level's two cycles instead, by the
+flavour and size of the cells on the critical paths, the hop between macros and the placement of
+each level's decode logic. SLVT is 7.5% of the cells on release 1.2 (runs/signoff_8.rst) against
+the 32% allowed. The worst setup path of release 1.2, from level 7 into the address of level 8 in
+pipe 1, has +27.7 ps at 740 ps and would miss by about 23 ps at 689 ps.
+
+The memories' clock lead keeps the rule of section 9. It moves time between a macro's read cycle
+and the decode cycle that drives its address, and makes no time along the walk.
+
+Merge timing at 689 ps
+----------------------
+
+The merge decision keeps its single cycle. The first respin change drives each merge's
+``head_first`` from a spare LVT scan flop (SDFHx1, with a QN output only) and spare gates, in place
+of the base's SLVT ``head_valid`` register. On release 1.2 this cost up to 132 ps through pipe 0's
+``head_first`` (runs/respin_5.rst), and 104 ps with its gates placed by their own hooks
+(runs/respin_trial_3.rst). The cost is in cell and wire delay and does not shrink with the period.
+
+The base therefore keeps at least 140 ps of setup slack at SS through each merge's ``head_first``
+at 689 ps, which is 191 ps at 740 ps and replaces the 100 ps of sections 12.2 and 13.5. The layout
+constrains every path through the net to the period less 140 ps. Release 1.2 keeps at least
+170.4 ps at 740 ps, so about 119 ps at 689 ps. The spare cells beside each merge are chosen for
+this path, in the flavour and drive of the flop and gates that take over ``head_first``, within the
+897 spare cells of section 12.1.
+
+Port paths
+----------
+
+The block's share of a port path is the period less the port budget and the 25 ps setup
+uncertainty. The shares of the two grades are given below in ps.
+
+=====================  ==========  ==========  ==========
+Ports                  Budget      740 ps      689 ps
+=====================  ==========  ==========  ==========
+Request (s_req_*)      300         415         364
+Result (m_res_*)       370         345         294
+Exception (m_exc_*)    330         385         334
+APB (p*), pclk 10 ns   4,500       5,475       5,475
+=====================  ==========  ==========  ==========
+
+The ready inputs ``m_res_tready`` and ``m_exc_tready`` each feed only the load of their own output
+register slice, and nothing else in the block reads them. The cycle behaviour of both streams at the
+ports (doc/interface.rst, section 3) is unchanged.
+
+Power and IR drop
+-----------------
+
+Power is simulated at the signed-off period, so all dynamic power scales with frequency, not only
+the macro figures of the IR estimate. The table below gives release 1.2 at 740 ps
+(runs/signoff_8.rst) and the same layout taken to 689 ps before any change. The 689 ps column
+scales the dynamic power by 740/689, takes the 1.45 GHz per-macro figures in place of the 1.35 GHz
+ones, holds the 3.3 mW of leakage and scales the drop with the power.
+
+==================================  =============  ===================
+Figure                              740 ps         689 ps
+==================================  =============  ===================
+Power, TT on the workload (mW)      225.0          about 241.6
+Of it, the macros (mW)              163.7          about 176.0
+IR drop, VDD / VSS (%)              2.79 / 2.63    about 3.00 / 2.82
+==================================  =============  ===================
+
+The grid of section 10 is strengthened where the drop map peaks, not by a change of strap pitch
+over the whole die, so that the drop stays at or below about 2.9% per rail at 689 ps. The margin
+below the 3% limit leaves room for the cells that timing closure upsizes. The grid serves both
+grades, and the respins keep it. Measured figures of each release at both periods are given in the
+run record of its sign-off (runs/) and in the README.
