@@ -7,13 +7,9 @@
 #   net NAME, new driver    an output that takes over the net from its driver
 #   REGISTER QN             the net on the register's QN pin
 #   REGISTER D, ...         an output that takes the register's D pin off its tie
-# Every instance is realized by the nearest free spare of its kind to the
-# hooks of its part (the instance name up to the first underscore). No cell
-# is added, moved or resized.
-# The gates that take over a base net and the flops that feed them are
-# realized first, for every part, and the rest after them in file order.
-# They lie on the paths of the base's setup reserve, and the first part
-# would otherwise take the spares nearest to the next part's hooks.
+# Every instance is realized by a free spare of its kind near its own hooks
+# or those of its part (the instance name up to the first underscore). No
+# cell is added, moved or resized.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -88,6 +84,54 @@ proc driver_of {net} {
   return ""
 }
 
+proc own_hooks {connections} {
+  upvar hooks hooks
+  set own {}
+  foreach wire [dict values $connections] {
+    if {[dict exists $hooks $wire]} {
+      dict set own $wire [dict get $hooks $wire]
+    }
+  }
+  return [dict values $own]
+}
+
+# Nearest free spare of the cell's kind to the mean place
+proc realize {cell places reference} {
+  upvar block block spares spares chosen chosen realized realized
+  upvar module module changed_cells changed_cells
+  lassign $cell name kind
+  if {[llength $places] == 0} {
+    utl::error FLW 979 "$name has no place to be realized by."
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  set x [expr {$sum_x / [llength $places]}]
+  set y [expr {$sum_y / [llength $places]}]
+
+  set best ""
+  dict for {spare entry} $spares {
+    if {[lindex $entry 1] ne $kind || [dict exists $chosen $spare] || ![is_free $spare]} continue
+    lassign [location $spare] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $spare]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 975 "No free spare $kind is left for $name."
+  }
+  lassign $best distance spare
+  dict set chosen $spare 1
+  dict set realized $name $spare
+  utl::report [format "Respin %s: %-28s on %-24s %6.1f um from %s" $module $name [plain [$spare getName]] \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}] $reference]
+  incr changed_cells
+}
+
 # ---------------------------------------------------------------- patches
 set touched {}
 set changed_cells 0
@@ -119,6 +163,7 @@ foreach file $::env(RESPIN_PATCHES) {
   # Hooks and the place of each part
   set wires {}
   set drives {}
+  set hooks {}
   set places {}
   dict for {port entry} $ports {
     lassign $entry direction hook
@@ -146,11 +191,12 @@ foreach file $::env(RESPIN_PATCHES) {
       utl::error FLW 974 "Port $port of $file has no hook that the script reads: '$hook'."
     }
     if {$anchor ne ""} {
-      dict lappend places $part [location [$anchor getInst]]
+      dict set hooks $port [location [$anchor getInst]]
+      dict lappend places $part [dict get $hooks $port]
     }
   }
 
-  # Critical gates: the new drivers of taken-over nets and their flops
+  # Takeover gates, their flops and loads
   set drivers {}
   foreach cell $cells {
     lassign $cell name kind connections
@@ -164,61 +210,77 @@ foreach file $::env(RESPIN_PATCHES) {
       }
     }
   }
-  set critical {}
+  set gates {}
   dict for {port entry} $drives {
-    if {[lindex $entry 0] ne "takeover" || ![dict exists $drivers $port]} continue
-    lassign [dict get $drivers $port] name kind connections
-    dict set critical $name 1
+    if {[lindex $entry 0] eq "takeover" && [dict exists $drivers $port]} {
+      dict set gates [lindex [dict get $drivers $port] 0] 1
+    }
+  }
+  set flops {}
+  foreach cell $cells {
+    lassign $cell name kind connections
+    if {![dict exists $gates $name]} continue
     foreach wire [dict values $connections] {
       if {![dict exists $drivers $wire]} continue
       lassign [dict get $drivers $wire] source source_kind
-      if {[[dict get $masters $source_kind] isSequential]} {
-        dict set critical $source 1
+      if {![dict exists $gates $source] && [[dict get $masters $source_kind] isSequential]} {
+        dict set flops $source $name 1
       }
     }
   }
-  set order {}
-  foreach first {1 0} {
-    foreach cell $cells {
-      if {[dict exists $critical [lindex $cell 0]] == $first} {
-        lappend order $cell
+  set loads {}
+  foreach cell $cells {
+    lassign $cell name kind connections
+    if {[dict exists $gates $name] || [dict exists $flops $name]} continue
+    foreach wire [dict values $connections] {
+      if {![dict exists $drivers $wire]} continue
+      set source [lindex [dict get $drivers $wire] 0]
+      if {[dict exists $flops $source]} {
+        dict set loads $name $source 1
       }
     }
   }
 
-  # Spares: the nearest free one of each kind to its part's hooks
+  # Spares. The takeover gates, their flops and the flops' other loads are
+  # placed first and by each other, because they spend the base's setup
+  # reserve through head_first and their part's hooks can lie far apart.
   set chosen {}
-  foreach cell $order {
+
+  # Takeover gates by their own hooks
+  foreach cell $cells {
     lassign $cell name kind connections
-    set part [lindex [split $name _] 0]
-    set sum_x 0
-    set sum_y 0
-    foreach place [dict get $places $part] {
-      incr sum_x [lindex $place 0]
-      incr sum_y [lindex $place 1]
+    if {[dict exists $gates $name]} {
+      realize $cell [own_hooks $connections] "its own hooks"
     }
-    set count [llength [dict get $places $part]]
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    set best ""
-    dict for {spare entry} $spares {
-      if {[lindex $entry 1] ne $kind || [dict exists $chosen $spare] || ![is_free $spare]} continue
-      lassign [location $spare] spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $spare]
-      }
+  }
+
+  # Their flops by the gates and own hooks
+  foreach cell $cells {
+    lassign $cell name kind connections
+    if {![dict exists $flops $name]} continue
+    set fed [dict keys [dict get $flops $name]]
+    set own [own_hooks $connections]
+    set reference [join $fed ", "]
+    if {[llength $own] > 0} {
+      append reference " and its own hooks"
     }
-    if {$best eq ""} {
-      utl::error FLW 975 "No free spare $kind is left for $name."
+    realize $cell [concat [lmap gate $fed {location [dict get $realized $gate]}] $own] $reference
+  }
+
+  # Other loads of the flops beside them
+  foreach cell $cells {
+    lassign $cell name
+    if {![dict exists $loads $name]} continue
+    set sources [dict keys [dict get $loads $name]]
+    realize $cell [lmap flop $sources {location [dict get $realized $flop]}] [join $sources ", "]
+  }
+
+  # The rest by their part's hooks
+  foreach cell $cells {
+    lassign $cell name
+    if {![dict exists $realized $name]} {
+      realize $cell [dict get $places [lindex [split $name _] 0]] "its part's hooks"
     }
-    set spare [lindex $best 1]
-    dict set chosen $spare 1
-    dict set realized $name $spare
-    utl::report [format "Respin %s: %-28s on %-24s %6.1f um from its hooks%s" $module $name \
-      [plain [$spare getName]] [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}] \
-      [expr {[dict exists $critical $name] ? ", critical" : ""}]]
-    incr changed_cells
   }
 
   # The list keeps the file's order, which the equivalence reads.
