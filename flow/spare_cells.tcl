@@ -9,19 +9,9 @@ set core  [$block getCoreArea]
 # ---------------------------------------------------------------- group contents
 # One group holds gates of the common kinds, two scan flops and the tie
 # cell that holds every spare input low.
-regsub {^TAPCELL} $::env(TAP_CELL_NAME) {} flavor
 set group_cells {
   TIELOx1 INVx2 INVx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1
   AOI22x1 OAI22x1 XOR2x1 SDFHx1 SDFHx1
-}
-set group_width 0
-foreach cell $group_cells {
-  set master [$db findMaster ${cell}${flavor}]
-  if {$master eq "NULL"} {
-    utl::error FLW 930 "Spare cell ${cell}${flavor} is not in the libraries."
-  }
-  dict set masters $cell $master
-  incr group_width [$master getWidth]
 }
 
 set logic_cells 0
@@ -119,6 +109,22 @@ if {$stage eq "grid"} {
       set group [expr {max($group, $number + 1)}]
     }
   }
+}
+
+# The groups beside the merges take over head_first in the first respin
+# change, whose one cycle has room only for SLVT flops and gates.
+regsub {^TAPCELL} $::env(TAP_CELL_NAME) {} flavor
+if {$stage ne "grid"} {
+  regsub {_[A-Z]+$} $flavor {_SL} flavor
+}
+set group_width 0
+foreach cell $group_cells {
+  set master [$db findMaster ${cell}${flavor}]
+  if {$master eq "NULL"} {
+    utl::error FLW 930 "Spare cell ${cell}${flavor} is not in the libraries."
+  }
+  dict set masters $cell $master
+  incr group_width [$master getWidth]
 }
 
 # ---------------------------------------------------------------- free row spans
