@@ -29,7 +29,7 @@ FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(OPENROAD_EXE)
 OPEN_FLOW = $(MAKE) $(FLOW_ARGS) OPENROAD_EXE=$(or $(shell command -v $(OPENROAD)),$(error $(OPENROAD) is not installed))
 
 .PHONY: synth floorplan place cts route finish gds own-checks eco layout routed-layout signoff check-floorplan check-floorplan-faults picture timing \
-  signoff-runs respin-layout respin-stages respin-build own-checks-layout own-checks-respin
+  signoff-runs grade-design grade-designs respin-layout respin-stages respin-build own-checks-layout own-checks-respin
 
 # ---------------------------------------------------------------- stages
 # Each stage starts from the database that the previous one saved.
@@ -106,7 +106,7 @@ respin-stages:
 
 # The whole sign-off from a clean checkout: synthesis and layout of the base,
 # each respin revision's tree, synthesis and metal change, the sign-off
-# command on the base and both revisions, the project's own checks on every
+# command on the base and both revisions at both speed grades, the project's own checks on every
 # layout with each revision's layer XOR and spare-cell map, and the hand-off
 # views of all three with their timing models checked against the layout.
 FINAL_DEF := $(RESULTS)/6_final.def
@@ -131,13 +131,41 @@ signoff:
 	  $(MAKE) views-respin || status=1; \
 	  exit $$status
 
-signoff-runs:
-	status=0; \
-	  signoff run signoff/gelada_rru.toml $(SIGNOFF_FLAGS) || status=$$?; \
-	  for variant in $(RESPIN_VARIANTS); do \
-	    signoff run signoff/gelada_rru_$$variant.toml $(SIGNOFF_FLAGS) || status=$$?; \
+# Every layout signs off at both speed grades, two runs at a time. Each
+# run's lines go to a log of its own and are printed when it ends.
+SPEED_GRADE_PERIOD_NS := 0.689
+SIGNOFF_CONFIGS := gelada_rru gelada_rru_1450 \
+  $(foreach variant,$(RESPIN_VARIANTS),gelada_rru_$(variant) gelada_rru_$(variant)_1450)
+SIGNOFF_LOGS := build/signoff-logs
+
+signoff-runs: grade-designs
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; set -- $(SIGNOFF_CONFIGS); \
+	  while [ $$# -gt 0 ]; do \
+	    pids=""; \
+	    for name in $$1 $${2:-}; do \
+	      echo "signoff run signoff/$$name.toml $(SIGNOFF_FLAGS)"; \
+	      signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$!:$$name"; \
+	    done; \
+	    for entry in $$pids; do \
+	      wait $${entry%%:*} || status=1; \
+	      cat $(SIGNOFF_LOGS)/$${entry#*:}.log; \
+	    done; \
+	    shift; [ $$# -gt 0 ] && shift; \
 	  done; \
 	  exit $$status
+
+# The design descriptions of the 1.45 GHz grade differ from the base's and
+# the revisions' in the core clock's period alone.
+grade-design:
+	python3 scripts/speed_grade.py design.json build/grade_1450/design.json --period-ns $(SPEED_GRADE_PERIOD_NS)
+
+grade-designs: grade-design
+	for variant in $(RESPIN_VARIANTS); do \
+	  test -s build/respin/$$variant/design.json || { echo "FAIL  grade designs: build/respin/$$variant/design.json is missing"; exit 1; }; \
+	  python3 scripts/speed_grade.py build/respin/$$variant/design.json build/respin/$$variant/design_1450.json \
+	    --period-ns $(SPEED_GRADE_PERIOD_NS) || exit 1; \
+	done
 
 respin-build:
 	$(MAKE) respin-tree respin-design respin-synth

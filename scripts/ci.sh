@@ -122,9 +122,14 @@ join_step early
 
 # ---------------------------------------------------------------- checks
 # The sign-off checks of the routed layout take longest and run beside the
-# project's own checks, which read the same layout and write elsewhere.
-step_beside layout-checks signoff run signoff/gelada_rru.toml \
-  --only constrained,sdc,exceptions,macros,grid,routing,slack --out "$LOG_DIR/layout"
+# project's own checks, which read the same layout and write elsewhere. They
+# judge the layout at the 1.45 GHz grade, whose setup bar is the harder one.
+layout_signoff() {
+  make grade-design &&
+    signoff run signoff/gelada_rru_1450.toml \
+      --only constrained,sdc,exceptions,macros,grid,routing,slack --out "$LOG_DIR/layout"
+}
+step_beside layout-checks layout_signoff
 
 step equivalence make equivalence EQUIVALENCE_NETLIST="$ROUTED_NETLIST"
 

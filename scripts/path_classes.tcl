@@ -123,7 +123,7 @@ puts "constraints $::env(SDC)"
 puts [format "%-48s %9s  %s" Class Slack "Worst path"]
 set failed 0
 foreach {title arguments} $classes {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$arguments]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$arguments]
   if {[llength $paths] == 0} {
     puts [format "%-48s %9s" $title "no path"]
     set failed 1

@@ -15,13 +15,11 @@ gds   = "build/flow/results/asap7/gelada_rru/base/6_final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/gelada_rru_func.sdc"]
-vars = { speed_grade = "1450" }
+sdc  = ["constraints/gelada_rru_func_1450.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/gelada_rru_shift.sdc"]
-vars = { speed_grade = "1450" }
+sdc  = ["constraints/gelada_rru_shift_1450.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -40,13 +40,11 @@ max = 0
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/gelada_rru_func.sdc"]
-vars = { speed_grade = "1450" }
+sdc  = ["constraints/gelada_rru_func_1450.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/gelada_rru_shift.sdc"]
-vars = { speed_grade = "1450" }
+sdc  = ["constraints/gelada_rru_shift_1450.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
