@@ -277,3 +277,199 @@ The review did not examine the following.
 - Timing of the changed paths, the metal change script and the layout. No layout or sign-off was
   run.
 - Gate-level simulation and the second respin change.
+
+
+Review of the 1.45 GHz speed grade
+==================================
+
+Scope
+-----
+
+The 1.45 GHz grade takes the layout that signs off at 740 ps to 689 ps at SS, as section 14 of
+doc/specification.rst gives it. That section was reviewed against the requirements by a reviewer
+who had no part in it, given only the requirements and the section. The reviewer read the Liberty
+views of the three memories and the kit's SEQ, AO and INVBUF views at SS and TT, and made no STA,
+layout, power or IR run. Figures marked as estimates rest on an assumed load, wire or clock tree.
+
+Findings
+--------
+
+The four findings of the plan's own review of the grade are the first rows of the table below,
+numbered 10 to 13 after the nine of section 1. The reviewer's cases follow as R1 to R7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - The 100 ps merge reserve does not cover the first respin change at 689 ps. On release 1.2
+       the change costs 132 ps through pipe 0's ``head_first`` (170.4 ps in the base, 38.4 ps left
+       in the respin), and 104 ps with its gates placed by their own hooks (66.3 ps left), since
+       the spare flop is an LVT SDFHx1 where the base has an SLVT register.
+     - High
+     - The base keeps at least 140 ps through each merge's ``head_first`` at 689 ps. The spare
+       cells beside each merge are chosen for that path.
+     - The respin table at both grades (runs/respin_6.rst), sign-off of both revisions at 689 ps
+   * - 11
+     - IR drop reaches the 3% limit before any timing fix, because power is simulated at the
+       signed-off period and all dynamic power scales. Release 1.2 at 689 ps reads 241.33 mW, VDD
+       2.99% and VSS 2.83% (sign-off power and IR groups with signoff/gelada_rru_1450.toml),
+       against 225.0 mW and 2.79 / 2.63% at 740 ps.
+     - High
+     - The grid is strengthened where the drop map peaks, to at most about 2.9% at 689 ps. Both
+       grades and the respins keep that grid.
+     - The sign-off IR check at both grades, the drop map in runs/ir_1.rst
+   * - 12
+     - The memories' clock lead was counted as a source of time. Leading a macro's clock by d gives
+       its read cycle d and takes d from the decode cycle. The worst path at 740 ps is a decode path
+       into a macro address (+27.7 ps, so -23.3 ps at 689 ps).
+     - Medium
+     - The clock lead keeps its rule. The 51 ps is found in logic, cell flavour and size, and
+       wire.
+     - Read and address slack of every memory at 689 ps (runs/grade_1.rst),
+       scripts/clock_report.tcl at every corner
+   * - 13
+     - The block's share of ``m_res_tready`` shrinks from 345 to 294 ps. Its path into the output
+       credit logic measured +11 and +13.6 ps at 740 ps in earlier layouts. On release 1.2's layout
+       at 689 ps the result ready reads -4.4 ps and the exception ready +13.3 ps (to a clock gate
+       enable in the output queue of ``u_encap``).
+     - Medium
+     - Each ready input was to feed only its output register slice's load if the path missed. The
+       first layout closed at 689 ps (synthesis and repair at 689 ps, no RTL change) reads +6.5 and
+       +19.6 ps (to ``u_encap.filled[1]``), so the RTL is unchanged and the streams' cycle
+       behaviour stays as doc/interface.rst gives it.
+     - Port paths by class at 689 ps (runs/grade_1.rst), the stall runs of the testbench
+   * - R1
+     - The 140 ps reserve leaves 8 ps after the 132 ps measured with the LVT SDFHx1 spare and
+       36 ps after the 104 ps with gates placed by their hooks. Release 1.2 keeps 119.4 ps at
+       689 ps, so the change would miss by 12.6 ps on it. The section named an LVT SDFHx1 and
+       also left the flavour and drive open, while at SS SLVT saves 16.5 to 18.5 ps on the flop
+       and 4.7 to 6.5 ps a gate.
+     - High
+     - The 12 spare groups beside the merges are SLVT (flow/spare_cells.tcl), of the kinds that
+       the change's gate files name (SDFHx1, AOI22x1, OAI22x1), so the patches and their proofs
+       are unchanged. The respin script places each takeover gate by its own hooks with its flop
+       and the flop's loads beside it (runs/respin_trial_3.rst). The limit flop then drives about
+       3.3 fF, where an SLVT SDFHx2 gains only 3 to 4 ps (64.0 against 67.5 ps at 4 fF), and an
+       x2 would need new gate files and proofs, so x1 stays. The layout keeps 140 ps through
+       ``head_first`` at 689 ps.
+     - runs/respin_6.rst, sign-off of both revisions at 689 ps
+   * - R2
+     - The trie level's table at 689 ps leaves out the 5% OCV on the macro read (12.0 ps), on the
+       node register's clock to output (3.75 ps) and on the unshared clock branches (about 20 ps).
+       With them the logic left is about 367 ps in the read cycle and 510 ps in the decode cycle,
+       against 399 and 534 ps. A macro derate set on the memory cells would also replace the 5%
+       OCV there instead of multiplying it.
+     - Medium
+     - The table has rows for the three terms and gives 367 and 510 ps. The derate is not a fault.
+       The sign-off's rule is a 10% derate in place of the 5% on instances with only a typical
+       view, constraints/gelada_rru.sdc sets exactly 0.90 and 1.10 on those cells, the sign-off's
+       sdc check reads them, and every path through a macro is timed with them.
+     - Read and address slack of every memory at 689 ps (runs/grade_1.rst)
+   * - R3
+     - The port shares of 364, 294 and 334 ps leave out the early OCV of a capture register's
+       insertion (380 x 0.05 = 19 ps) and the register's offset from the mean arrival (about 30 ps,
+       estimate), which leaves ``m_res_tready`` about 245 ps. The ready rule still allowed a
+       one-entry slice whose ready reaches the output credit logic.
+     - Medium
+     - The share is defined as the period less the budget and 25 ps. The clock OCV and the port
+       register's offset lie inside the timed path, which sign-off times with propagated clocks.
+       The ready slacks are those of finding 13. No two-entry slice is added, because the path
+       meets at 689 ps with the present output queue, where ready feeds the output register's load
+       and the queue's shift.
+     - Port paths by class (runs/grade_1.rst), the stall runs of the testbench
+   * - R4
+     - Static drop is local, so scaling the peak by one macro's power gives 3.002% at a 256x128
+       macro (2.69 / 2.5) and 3.013% at another (1.62 / 1.5). The 2.9% target leaves 3.4% of local
+       power for the cells that closure upsizes. The section did not name the macro power of the
+       IR figure.
+     - Medium
+     - The IR run takes the grade's locked figures a macro, 2.69 and 1.62 mW at 1.45 GHz, and the
+       specification names them for both grades.
+     - runs/ir_1.rst
+   * - R5
+     - The memory views are typical only and take a 10% derate at SS, while the kit's flops and
+       gates slow by 1.34 to 1.41 from TT to SS. At 1.37 the read would take 298.7 ps against
+       239.8 ps and the read cycle would lose 61.8 ps. The logic rows and the -23 ps forecast rest
+       on the views without being marked.
+     - Low
+     - Every figure of the section that rests on the memory views is marked as an estimate, as
+       the sign-off notes on every path through a macro.
+     - doc/specification.rst, sections 13.4 and 14.2
+   * - R6
+     - The section did not say where the 140 ps applies. The period less 140 ps is 600 ps at
+       740 ps, which holds 140 ps and not 191 ps, and in a respin's constraints it would fail the
+       respin by its own cost of 104 to 132 ps.
+     - Low
+     - The reserve is a constraint of the layout mode alone (``sdc_mode`` layout in
+       constraints/gelada_rru.sdc, closed at 689 ps), and of no sign-off mode of either grade or
+       of the respins. The 191 ps at 740 ps follows from it.
+     - constraints/gelada_rru.sdc, sign-off of both revisions at 689 ps
+   * - R7
+     - The four-pass latency is given as 104 cycles in section 13.3 and 103 in the testbench, and
+       the direct hit is not given beside it.
+     - Low
+     - Section 13.3 gives 104 cycles once as the count (29 + 3 x 25) and 103 as measured by the
+       testbench, with a direct hit of 28. Both are within 40 cycles and 128 reorder entries.
+     - Direct-hit and four-pass figures of the testbench (runs/release_1.rst)
+
+Cases that passed
+-----------------
+
+The reviewer found the cases below consistent with the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Figures
+     - Result
+   * - Memory read and setup, all three views
+     - 218 x 1.10 = 239.8 ps, taken as 240, and 50 x 1.10 = 55 ps
+     - Pass
+   * - Node register setup of 25 ps
+     - SDFHx1 D setup at SS is 24.1 to 25.0 ps in LVT and 20.7 ps in SLVT
+     - Pass
+   * - Table totals
+     - Each cycle adds up to 740 ps and to 689 ps
+     - Pass
+   * - Worst trie path at 689 ps
+     - 27.7 - 51 = -23.3 ps
+     - Pass
+   * - Merge reserve conversion
+     - 140 + 51 = 191 ps, 170.4 - 51 = 119.4 ps
+     - Pass
+   * - Port shares
+     - 364, 294, 334 and 5,475 ps at 689 ps, 415, 345 and 385 ps at 740 ps
+     - Pass
+   * - Line rate at 1.45 GHz
+     - 0.88 x 1.351 / 1.451 = 0.82 requests a cycle
+     - Pass
+   * - Macro power
+     - 2.5 x 1.074 = 2.685, taken as 2.69 mW, and 1.5 x 1.074 = 1.611, taken as 1.62 mW
+     - Pass
+   * - Leakage held at 3.3 mW
+     - 25 macros at 128.9 uW give 3.22 mW, so the scaled macro row holds about 0.24 mW of
+       leakage too many
+     - Pass, on the safe side
+   * - A stage on every trie level
+     - 29 + 8 = 37 cycles for a direct hit, 104 + 32 = 136 for four passes, over 128
+     - Rejected, as the section says
+   * - One cycle more in the merge
+     - 30 cycles for a direct hit, 108 for four passes
+     - Pass if the decision stays in one cycle
+   * - One cycle more at the output ports
+     - 30 cycles for a direct hit, reorder depth unchanged
+     - Pass with a two-entry slice
+   * - Throughput at two passes
+     - One request a cycle from two pipes, 0.88 x 136 = 120 reorder entries
+     - Pass
+   * - Crossing maximum delay
+     - One period, 689 ps
+     - Pass

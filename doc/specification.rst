@@ -573,9 +573,10 @@ The base carries 69 groups of 13 spare cells, 897 in all (1.5% of the logic cell
 holds a tie cell, two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1
 and two scan flops. 45 groups stand on a grid over the die and 12 at retirement, on either side of
 the register file column, from the first placement. The other 12 ring the two merges, placed after
-the full global placement around the cells of each merge's take-new condition. Spare flops are scan
-flops on ungated clock leaves and in the scan chains. Spare inputs are tied to the group's tie cell.
-The spares are fixed before the clock tree is built. doc/spare_cells.rst maps every group.
+the full global placement around the cells of each merge's take-new condition. These 12 groups are
+SLVT, because they take over ``head_first`` in the first respin change (section 14.3). Spare flops
+are scan flops on ungated clock leaves and in the scan chains. Spare inputs are tied to the group's
+tie cell. The spares are fixed before the clock tree is built. doc/spare_cells.rst maps every group.
 
 Respin changes
 --------------
@@ -588,8 +589,8 @@ The respin carries the two changes below, each built from spares alone with no c
    Waiting requests are already offered to both merges in the base, so the change alters only
    each merge's take-new condition. A twisted ring of four spare flops and a limit flop count the
    run. They have no reset, since a reset empties the queue and so ends the run. The change takes
-   13 cells a pipe, 26 in all. The merge select keeps at least 100 ps of setup slack in the base
-   for it.
+   13 cells a pipe, 26 in all. For it the base keeps at least 140 ps of setup slack through each
+   merge's ``head_first`` at 689 ps, which is 191 ps at 740 ps (section 14.3).
 2. Target type 5 resolves at retirement as an exception with reason ``REASON_BLACKHOLE`` (4),
    instead of as a next hop. The pass end drives bit 2 of the status, which is constant in the
    base, from the target type. The change takes 5 cells a pipe, 10 in all.
@@ -643,43 +644,56 @@ assumes the 25-cycle loop of section 3.3, which the four-pass latency in simulat
 Latency and reorder depth
 -------------------------
 
-A direct hit takes 29 cycles (section 3.3), which leaves 11 cycles against the specification's
-limit of 40. A four-pass request takes 29 + 3 x 25 = 104 cycles. While it waits to retire, the
-requests admitted behind it at one a cycle fill about 104 reorder entries, so the 128 entries cover
-it with 24 to spare and admission does not wait for the reorder buffer.
+A direct hit takes 29 cycles by the count of section 3.3, which leaves 11 cycles against the
+specification's limit of 40. A four-pass request takes 29 + 3 x 25 = 104 cycles by the same count.
+The testbench measures one cycle less for each, 28 and 103 cycles (runs/release_1.rst), so the
+25-cycle loop holds. While a four-pass request waits to retire, the requests admitted behind it at
+one a cycle fill about 104 reorder entries, so the 128 entries cover it with 24 to spare and
+admission does not wait for the reorder buffer.
 
 Trie level timing
 -----------------
 
 The trie level is the critical stage. Its two cycles are budgeted below at SS. The macro's read
 data appear after 240 ps, which is its 218 ps with the 10% derate applied to a typical-only view,
-and its address setup is 55 ps in the same way. Figures that rest on these views are estimates.
+and its address setup is 55 ps in the same way. The sign-off applies that derate in place of the
+5% OCV on those cells (constraints/gelada_rru.sdc sets 0.90 and 1.10 on them), so a timed read
+shows 240 ps. The budget still holds 5% OCV on the read, as margin against views that are typical
+only. The clock OCV rows take 5% of about 200 ps of branch on each side that the launch and capture
+clocks do not share. Figures that rest on the memory views are estimates, as the sign-off notes on
+every path through a macro.
 
-=======  ===================================================  ===========
-Cycle    Work                                                 Budget (ps)
-=======  ===================================================  ===========
-Read     macro clock to read data (estimate)                  240
-Read     skip-length select of the key window, skip compare,  about 450
-         running population counts of both bitmaps
-Read     node register setup                                  about 25
-Read     uncertainty                                          25
-Decode   node register clock to output                        about 75
-Decode   child select, base add, hop of about 30 um           585
-Decode   macro address setup (estimate)                       55
-Decode   uncertainty                                          25
-=======  ===================================================  ===========
+=======  =======================================================  ===========
+Cycle    Work                                                     Budget (ps)
+=======  =======================================================  ===========
+Read     macro clock to read data (estimate)                      240
+Read     5% OCV on the macro read (estimate)                      12
+Read     clock OCV on unshared branches (estimate)                about 20
+Read     skip-length select of the key window, skip compare,      about 418
+         running population counts of both bitmaps (estimate)
+Read     node register setup                                      about 25
+Read     uncertainty                                              25
+Decode   node register clock to output                            about 75
+Decode   5% OCV on the register's clock to output                 about 4
+Decode   clock OCV on unshared branches (estimate)                about 20
+Decode   child select, base add, hop of about 30 um (estimate)    about 561
+Decode   macro address setup (estimate)                           55
+Decode   uncertainty                                              25
+=======  =======================================================  ===========
 
 The 68-bit key window (64 skip bits and 4 stride bits) is taken from the destination at the
 position the context carries, while the macro reads. The select after the memory is therefore only
 the skip-length select within the window. The decode cycle keeps the child select, the base add and
-the wire to the next macro's address pins, which are the SRAM's input latch. Placed timing is
-reported for each trie level (runs/).
+the wire to the next macro's address pins, which are the SRAM's input latch. The 75 ps clock to
+output is that of an SLVT scan flop (SDFHx1), and an LVT node register takes about 9 ps more from
+the decode cycle. Placed timing is reported for each trie level (runs/).
 
 Other margins
 -------------
 
-The merge decision takes one cycle, about twelve gates with its select fanout, and keeps at least
-100 ps of setup slack for the first respin change. Stage-to-stage context bits have about 27 ps of
+The merge decision takes one cycle, about twelve gates with its select fanout. For the first
+respin change the layout keeps at least 140 ps of setup slack through each merge's ``head_first``
+at 689 ps, or 191 ps at 740 ps (section 14.3). Stage-to-stage context bits have about 27 ps of
 hold margin at FF, so hold buffers are budgeted in the area. LVT is the base flavour. SLVT serves
 the critical paths (the trie decode and the merge select) up to 32% of the cells, and RVT takes the
 paths with slack.
@@ -726,31 +740,38 @@ do not change. At 1.45 GHz the line rate of section 13.1 needs 0.82 requests a c
 Trie level timing at 689 ps
 ---------------------------
 
-The macro read, the address setup and the uncertainty do not scale with the period, so the whole
-51 ps comes out of the logic of each cycle. The two cycles of section 13.4 are budgeted below for
-each grade at SS, in ps. The terms of each cycle add up to the period.
+The macro read, the address setup, the uncertainty and the OCV terms do not scale with the
+period, so the whole 51 ps comes out of the logic of each cycle. The two cycles of section 13.4 are
+budgeted below for each grade at SS, in ps, with the OCV terms of that section. The terms of each
+cycle add up to the period. Every figure that rests on the memory views is an estimate, and so is
+the logic left in each cycle.
 
-=======  ===================================================  ==========  ==========
-Cycle    Work                                                 740 ps      689 ps
-=======  ===================================================  ==========  ==========
-Read     macro clock to read data (estimate)                  240         240
-Read     skip-length select of the key window, skip compare,  about 450   about 399
-         running population counts of both bitmaps
-Read     node register setup                                  about 25    about 25
-Read     uncertainty                                          25          25
-Decode   node register clock to output                        about 75    about 75
-Decode   child select, base add, hop of about 30 um           585         about 534
-Decode   macro address setup (estimate)                       55          55
-Decode   uncertainty                                          25          25
-=======  ===================================================  ==========  ==========
+=======  =======================================================  ==========  ==========
+Cycle    Work                                                     740 ps      689 ps
+=======  =======================================================  ==========  ==========
+Read     macro clock to read data (estimate)                      240         240
+Read     5% OCV on the macro read (estimate)                      12          12
+Read     clock OCV on unshared branches (estimate)                about 20    about 20
+Read     skip-length select of the key window, skip compare,      about 418   about 367
+         running population counts of both bitmaps (estimate)
+Read     node register setup                                      about 25    about 25
+Read     uncertainty                                              25          25
+Decode   node register clock to output                            about 75    about 75
+Decode   5% OCV on the register's clock to output                 about 4     about 4
+Decode   clock OCV on unshared branches (estimate)                about 20    about 20
+Decode   child select, base add, hop of about 30 um (estimate)    about 561   about 510
+Decode   macro address setup (estimate)                           55          55
+Decode   uncertainty                                              25          25
+=======  =======================================================  ==========  ==========
 
 No pipeline stage is added. A stage on every trie level would add eight cycles to each pass, so a
-recirculation would take 33 cycles and a four-pass request 136 (104 in section 13.3, 103 in the
-testbench), more than the 128 reorder entries. The 51 ps is found within each level's two cycles instead, by the
-flavour and size of the cells on the critical paths, the hop between macros and the placement of
-each level's decode logic. SLVT is 7.5% of the cells on release 1.2 (runs/signoff_8.rst) against
-the 32% allowed. The worst setup path of release 1.2, from level 7 into the address of level 8 in
-pipe 1, has +27.7 ps at 740 ps and would miss by about 23 ps at 689 ps.
+recirculation would take 33 cycles and a four-pass request 104 + 32 = 136 by the count of section
+13.3, more than the 128 reorder entries. The 51 ps is found within each level's two cycles instead,
+by the flavour and size of the cells on the critical paths, the hop between macros and the
+placement of each level's decode logic. SLVT is 7.5% of the cells on release 1.2
+(runs/signoff_8.rst) against the 32% allowed. The worst setup path of release 1.2, from level 7
+into the address of level 8 in pipe 1, has +27.7 ps at 740 ps and would miss by about 23 ps at
+689 ps (estimate, since it ends at a macro's address pins).
 
 The memories' clock lead keeps the rule of section 9. It moves time between a macro's read cycle
 and the decode cycle that drives its address, and makes no time along the walk.
@@ -759,23 +780,34 @@ Merge timing at 689 ps
 ----------------------
 
 The merge decision keeps its single cycle. The first respin change drives each merge's
-``head_first`` from a spare LVT scan flop (SDFHx1, with a QN output only) and spare gates, in place
-of the base's SLVT ``head_valid`` register. On release 1.2 this cost up to 132 ps through pipe 0's
-``head_first`` (runs/respin_5.rst), and 104 ps with its gates placed by their own hooks
-(runs/respin_trial_3.rst). The cost is in cell and wire delay and does not shrink with the period.
+``head_first`` from a spare scan flop (SDFHx1, with a QN output only) and spare gates, in place of
+the base's SLVT ``head_valid`` register. With LVT spares on release 1.2 this cost up to 132 ps
+through pipe 0's ``head_first`` (runs/respin_5.rst), and 104 ps with its gates placed by their own
+hooks (runs/respin_trial_3.rst). The cost is in cell and wire delay and does not shrink with the
+period.
 
 The base therefore keeps at least 140 ps of setup slack at SS through each merge's ``head_first``
-at 689 ps, which is 191 ps at 740 ps and replaces the 100 ps of sections 12.2 and 13.5. The layout
-constrains every path through the net to the period less 140 ps. Release 1.2 keeps at least
-170.4 ps at 740 ps, so about 119 ps at 689 ps. The spare cells beside each merge are chosen for
-this path, in the flavour and drive of the flop and gates that take over ``head_first``, within the
-897 spare cells of section 12.1.
+at 689 ps, which is 191 ps at 740 ps. Release 1.2 keeps at least 170.4 ps at 740 ps, so about
+119 ps at 689 ps. The reserve is a constraint of the layout mode alone (``sdc_mode`` layout in
+constraints/gelada_rru.sdc), which closes against 689 ps and holds every path through the net to
+the period less 140 ps. No sign-off mode of either grade or of the respins carries it, because a
+respin spends the reserve by design. The 191 ps at 740 ps follows from it and is not constrained.
+
+The 12 spare groups beside the merges are SLVT (flow/spare_cells.tcl). They keep the kinds that the
+change's gate files name (SDFHx1, AOI22x1 and OAI22x1), so the patches and their proofs are
+unchanged. By the kit's Liberty tables at SS, SLVT saves 16.5 to 18.5 ps on the flop and 4.7 to
+6.5 ps on each gate against LVT (estimate). The respin script places each takeover gate by its own
+hooks, with its flop and the flop's loads beside it, and the limit flop then drives about 3.3 fF
+(runs/respin_trial_3.rst). At 4 fF an SLVT SDFHx2 takes 64.0 ps from clock to QN against 67.5 ps
+for the x1. A larger flop would need new gate files and proofs for 3 to 4 ps, so the x1 stays.
 
 Port paths
 ----------
 
 The block's share of a port path is the period less the port budget and the 25 ps setup
-uncertainty. The shares of the two grades are given below in ps.
+uncertainty. The clock OCV of the port register's branch and the register's offset from the mean
+clock arrival lie inside the timed path, which the sign-off times with propagated clocks, so the
+share does not hold them. The shares of the two grades are given below in ps.
 
 =====================  ==========  ==========  ==========
 Ports                  Budget      740 ps      689 ps
@@ -786,18 +818,26 @@ Exception (m_exc_*)    330         385         334
 APB (p*), pclk 10 ns   4,500       5,475       5,475
 =====================  ==========  ==========  ==========
 
-The ready inputs ``m_res_tready`` and ``m_exc_tready`` each feed only the load of their own output
-register slice, and nothing else in the block reads them. The cycle behaviour of both streams at the
-ports (doc/interface.rst, section 3) is unchanged.
+The ready inputs ``m_res_tready`` and ``m_exc_tready`` feed the load of the output register and the
+shift of the output queue in ``u_encap``. On release 1.2's layout at 689 ps the result ready reads
+-4.4 ps and the exception ready +13.3 ps (to a clock gate enable of the output queue). On the first
+layout closed at 689 ps, with synthesis and repair at 689 ps and no RTL change, they read +6.5 and
++19.6 ps (to ``u_encap.filled[1]``). The RTL is therefore unchanged, and the cycle behaviour of both
+streams at the ports (doc/interface.rst, section 3) stays as given there.
 
 Power and IR drop
 -----------------
 
 Power is simulated at the signed-off period, so all dynamic power scales with frequency, not only
-the macro figures of the IR estimate. The table below gives release 1.2 at 740 ps
-(runs/signoff_8.rst) and the same layout taken to 689 ps before any change. The 689 ps column
-scales the dynamic power by 740/689, takes the 1.45 GHz per-macro figures in place of the 1.35 GHz
-ones, holds the 3.3 mW of leakage and scales the drop with the power.
+the macro figures of the IR estimate. The IR run takes each macro at the locked figure of its grade,
+2.5 mW for a fakeram_256x128 and 1.5 mW for the other macros at 1.35 GHz
+(signoff/gelada_rru.limits.toml), and 2.69 and 1.62 mW at 1.45 GHz
+(signoff/gelada_rru_1450.limits.toml). The standard cells draw the power of the workload run.
+
+The table below gives release 1.2 at 740 ps (runs/signoff_8.rst) and the same layout taken to
+689 ps before any change. The 689 ps column scales the dynamic power by 740/689, takes the
+1.45 GHz per-macro figures in place of the 1.35 GHz ones, holds the 3.3 mW of leakage and scales the
+drop with the power.
 
 ==================================  =============  ===================
 Figure                              740 ps         689 ps
@@ -806,6 +846,9 @@ Power, TT on the workload (mW)      225.0          about 241.6
 Of it, the macros (mW)              163.7          about 176.0
 IR drop, VDD / VSS (%)              2.79 / 2.63    about 3.00 / 2.82
 ==================================  =============  ===================
+
+The sign-off's power and IR groups with signoff/gelada_rru_1450.toml read 241.33 mW and a drop of
+2.99% on VDD and 2.83% on VSS for the same layout at 689 ps.
 
 The grid of section 10 is strengthened where the drop map peaks, not by a change of strap pitch
 over the whole die, so that the drop stays at or below about 2.9% per rail at 689 ps. The margin
