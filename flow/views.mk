@@ -8,6 +8,7 @@ VIEWS_OUTPUT  ?= m_res_tvalid
 
 VIEWS_CORNERS := ss tt ff
 VIEWS_FILES   := gelada_rru.gds gelada_rru.lef gelada_rru.v gelada_rru_func.sdc gelada_rru_shift.sdc \
+                 gelada_rru_func_1450.sdc gelada_rru_shift_1450.sdc \
                  $(foreach corner,$(VIEWS_CORNERS),gelada_rru_$(corner).lib gelada_rru_$(corner).spef)
 
 # The timing models are written from the functional mode without the port
@@ -48,7 +49,8 @@ views_model_compare = python3 scripts/views_model.py compare --layout $(FLOW_VAR
   --def $(VIEWS_RESULTS)/6_final.def --flat $(VIEWS_MODEL_WORK) --model $(1) \
   --exceptions $(VIEWS_MODEL_EXCEPTIONS) --summary $(1)/summary.txt
 
-.PHONY: views views-respin views-check views-check-faults views-pins views-model-check views-model-check-faults
+.PHONY: views views-respin views-check views-check-faults views-pins views-model-check views-model-check-faults \
+  views-grade-check views-grade-check-faults
 
 # ---------------------------------------------------------------- views
 views:
@@ -64,10 +66,13 @@ views:
 	$(call views_session,ff,model,$(VIEWS_SDC))
 	$(call views_session,ss,func,constraints/gelada_rru_func.sdc)
 	$(call views_session,ss,shift,constraints/gelada_rru_shift.sdc)
+	$(call views_session,ss,func_1450,constraints/gelada_rru_func_1450.sdc)
+	$(call views_session,ss,shift_1450,constraints/gelada_rru_shift_1450.sdc)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/gelada_rru.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/gelada_rru.v
 	$(call views_check,$(VIEWS_DIR))
 	$(MAKE) --no-print-directory views-model-check
+	$(MAKE) --no-print-directory views-grade-check
 
 # Each respin revision from its own layout, into build/views/REVISION
 views-respin:
@@ -90,6 +95,40 @@ views-model-check:
 	done
 	$(call views_model_wrappers,$(VIEWS_MODEL_WORK),$(VIEWS_DIR))
 	$(call views_model_compare,$(VIEWS_MODEL_WORK))
+
+# One set of models serves both speed grades. The models are written again
+# under the 1.45 GHz grade's constraints and must equal the committed ones
+# arc for arc, so that no arc depends on the core clock's period.
+VIEWS_GRADE_WORK = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/grade_1450
+VIEWS_GRADE_SDC  = $(VIEWS_GRADE_WORK)/gelada_rru_func_1450_undriven.sdc
+
+views-grade-check:
+	@test -s $(VIEWS_DIR)/gelada_rru_ss.lib || { echo "FAIL  views grade: $(VIEWS_DIR)/gelada_rru_ss.lib is missing, run make views"; exit 1; }
+	rm -rf $(VIEWS_GRADE_WORK)
+	mkdir -p $(VIEWS_GRADE_WORK)
+	{ echo "set sdc_mode func"; echo "set speed_grade 1450"; grep -v '^set_driving_cell' constraints/gelada_rru.sdc; } > $(VIEWS_GRADE_SDC)
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS_DIR)/gelada_rru_$$corner.spef $(VIEWS_GRADE_WORK)/ || exit 1; \
+	  VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(VIEWS_GRADE_WORK) VIEWS_CORNER=$$corner VIEWS_MODE=model_1450 \
+	    VIEWS_SDC=$(VIEWS_GRADE_SDC) VIEWS_OUTPUT=$(VIEWS_OUTPUT) \
+	    $(FLOW) WORK_HOME=$(abspath $(VIEWS_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_model_1450_$$corner > /dev/null \
+	    || { echo "FAIL  views grade: the model session at $$corner ended with an error"; exit 1; }; \
+	done
+	python3 scripts/views_model.py same --first $(VIEWS_DIR) --second $(VIEWS_GRADE_WORK) $(addprefix --corner ,$(VIEWS_CORNERS))
+
+# The grade check must fail on a model with one arc shifted by 3 ps.
+views-grade-check-faults:
+	@test -s $(VIEWS_GRADE_WORK)/gelada_rru_ss.lib || { echo "FAIL  views grade: run make views-grade-check first"; exit 1; }
+	rm -rf $(VIEWS_GRADE_WORK)/fault
+	mkdir -p $(VIEWS_GRADE_WORK)/fault
+	for corner in tt ff; do cp $(VIEWS_GRADE_WORK)/gelada_rru_$$corner.lib $(VIEWS_GRADE_WORK)/fault/; done
+	python3 scripts/views_model_fault.py --model $(VIEWS_GRADE_WORK)/gelada_rru_ss.lib \
+	  --output $(VIEWS_GRADE_WORK)/fault/gelada_rru_ss.lib \
+	  --pin 's_req_tdata[34]' --timing-type hold_rising --table rise_constraint --shift 3
+	! python3 scripts/views_model.py same --first $(VIEWS_DIR) --second $(VIEWS_GRADE_WORK)/fault \
+	  $(addprefix --corner ,$(VIEWS_CORNERS)) > $(VIEWS_GRADE_WORK)/fault.log 2>&1
+	grep "^FAIL  views grade: ss" $(VIEWS_GRADE_WORK)/fault.log
 
 # ---------------------------------------------------------------- faults
 # The checks must fail on a views folder with the SS and FF models swapped,

@@ -42,7 +42,9 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -to [get_ports $::env(VIEWS_OUTPUT)] -format full_clock_expanded -digits 1
 
 # ---------------------------------------------------------------- views
-if {$mode eq "model"} {
+# The model_1450 sessions write the models again under the faster grade's
+# constraints, from the parasitics of the model sessions.
+if {$mode in {model model_1450}} {
   write_timing_model -library_name gelada_rru_$corner $views/gelada_rru_$corner.lib
 } else {
   write_sdc $views/gelada_rru_$mode.sdc

@@ -311,6 +311,7 @@ def main():
     parser.add_argument("--slew", type=float, default=0.0, help="clock slew at the port, ps")
     parser.add_argument("--load", type=float, default=10.0, help="load on the output, fF")
     parser.add_argument("--period", type=float, default=740.0, help="core clock period, ps")
+    parser.add_argument("--grade-period", type=float, default=689.0, help="core clock period of the 1.45 GHz grade, ps")
     arguments = parser.parse_args()
     views = arguments.views
 
@@ -372,7 +373,9 @@ def main():
         else:
             passed(f"{TOP}.gds: {len(structures)} structures, the macros {', '.join(sorted(undefined))} by reference only")
 
-    for mode, period in (("func", arguments.period), ("shift", 10000.0)):
+    modes = (("func", arguments.period), ("shift", 10000.0),
+             ("func_1450", arguments.grade_period), ("shift_1450", 10000.0))
+    for mode, period in modes:
         if (views / f"{TOP}_{mode}.sdc").is_file():
             check_sdc(views / f"{TOP}_{mode}.sdc", period)
 

@@ -5,10 +5,11 @@
 import argparse
 import fnmatch
 import math
+import re
 import sys
 from pathlib import Path
 
-from views_check import read_def_ports, read_liberty
+from views_check import read_def_ports, read_liberty, table
 
 CORNERS = ("ss", "tt", "ff")
 KINDS = ("setup", "hold", "late", "early", "tree")
@@ -305,6 +306,124 @@ def compare(arguments):
         passed(f"{arguments.layout}: {compared} figures at SS, TT and FF within the bar, {listed} listed by port")
 
 
+# ---------------------------------------------------------------- grades
+# Two models are the same when every pin has the same attributes and every
+# timing group the same tables, with each table's axes taken from its
+# template, within the bar of the model check. The writer numbers its
+# templates in no fixed order and rounds capacitances to 1e-4 fF.
+ATTRIBUTE_BAR = 1e-3
+
+
+def model_arcs(path):
+    library = read_liberty(path)
+    templates = {group.args[0]: group.attributes for group in library.children("lu_table_template")}
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise ValueError(f"{path.name}: {len(cells)} cells, one expected")
+    arcs = {}
+    for pin in cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]:
+        name = pin.args[0]
+        arcs[(name, "attributes")] = {key: value for key, value in pin.attributes.items()}
+        counts = {}
+        for timing in pin.children("timing"):
+            key = tuple(str(timing.attributes.get(field, "")) for field in
+                        ("related_pin", "timing_type", "timing_sense", "sdf_cond"))
+            counts[key] = counts.get(key, 0) + 1
+            for group in timing.groups:
+                arcs[(name, key + (counts[key], group.kind))] = table(group, templates)
+    return arcs
+
+
+def table_value(axes, rows, point):
+    def bracket(axis, value):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        upper = next((index for index, corner in enumerate(axis) if corner >= value), len(axis) - 1)
+        upper = min(max(upper, 1), len(axis) - 1)
+        lower = upper - 1
+        return lower, upper, (value - axis[lower]) / (axis[upper] - axis[lower])
+
+    if len(axes) == 1:
+        lower, upper, share = bracket(axes[0], point[0])
+        return rows[0][lower] + share * (rows[0][upper] - rows[0][lower])
+    row_low, row_high, row_share = bracket(axes[0], point[0])
+    column_low, column_high, column_share = bracket(axes[1], point[1])
+
+    def along(row):
+        return rows[row][column_low] + column_share * (rows[row][column_high] - rows[row][column_low])
+
+    return along(row_low) + row_share * (along(row_high) - along(row_low))
+
+
+def close(first, second):
+    axes_first, rows_first = first
+    axes_second, rows_second = second
+    if len(axes_first) != len(axes_second):
+        return False
+    if not axes_first:
+        return all(abs(a - b) <= tolerance(a) for a, b in zip(sum(rows_first, []), sum(rows_second, [])))
+    # The writer drops table points that lie on a straight line, so both
+    # tables are read at the points of either.
+    grids = [sorted(set(axis_first) | set(axis_second)) for axis_first, axis_second in zip(axes_first, axes_second)]
+    points = [(x,) for x in grids[0]] if len(grids) == 1 else [(x, y) for x in grids[0] for y in grids[1]]
+    for point in points:
+        a = table_value(axes_first, rows_first, point)
+        b = table_value(axes_second, rows_second, point)
+        if abs(a - b) > tolerance(a):
+            return False
+    return True
+
+
+def attributes_close(first, second):
+    if first.keys() != second.keys():
+        return False
+    for key in first:
+        values_first = first[key] if isinstance(first[key], list) else [first[key]]
+        values_second = second[key] if isinstance(second[key], list) else [second[key]]
+        if len(values_first) != len(values_second):
+            return False
+        for a, b in zip(values_first, values_second):
+            try:
+                if abs(float(a) - float(b)) > ATTRIBUTE_BAR:
+                    return False
+            except ValueError:
+                if a != b:
+                    return False
+    return True
+
+
+def same(arguments):
+    for corner in arguments.corner:
+        name = f"gelada_rru_{corner}.lib"
+        first, second = arguments.first / name, arguments.second / name
+        missing = [str(path) for path in (first, second) if not path.is_file()]
+        if missing:
+            print(f"FAIL  views grade: {corner}: missing {', '.join(missing)}")
+            failures.append(corner)
+            continue
+        try:
+            arcs_first, arcs_second = model_arcs(first), model_arcs(second)
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            print(f"FAIL  views grade: {corner}: {error}")
+            failures.append(corner)
+            continue
+        only = sorted(set(arcs_first) ^ set(arcs_second), key=str)
+        different = sorted((key for key in set(arcs_first) & set(arcs_second)
+                            if (not attributes_close(arcs_first[key], arcs_second[key]) if key[1] == "attributes"
+                                else not close(arcs_first[key], arcs_second[key]))), key=str)
+        if not arcs_first:
+            print(f"FAIL  views grade: {corner}: {name} holds no pins")
+            failures.append(corner)
+        elif only or different:
+            example = (only + different)[0]
+            print(f"FAIL  views grade: {corner}: {len(only)} groups in one model only, {len(different)} differ, "
+                  f"such as pin {example[0]} {' '.join(str(part) for part in example[1:]) if isinstance(example[1], tuple) else example[1]}")
+            failures.append(corner)
+        else:
+            print(f"PASS  views grade: {corner}: the model under the 1.45 GHz constraints equals {name}, "
+                  f"{len(arcs_first)} pin groups and tables")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -318,7 +437,18 @@ def main():
     check.add_argument("--model", type=Path, required=True, help="folder of model_CORNER.txt")
     check.add_argument("--exceptions", type=Path)
     check.add_argument("--summary", type=Path)
+    grades = commands.add_parser("same")
+    grades.add_argument("--first", type=Path, required=True, help="folder of gelada_rru_CORNER.lib")
+    grades.add_argument("--second", type=Path, required=True, help="folder of gelada_rru_CORNER.lib")
+    grades.add_argument("--corner", action="append", required=True)
     arguments = parser.parse_args()
+
+    if arguments.command == "same":
+        same(arguments)
+        if failures:
+            print(f"FAIL  views grade: {len(failures)} of {len(arguments.corner)} corners differ")
+            sys.exit(1)
+        return
 
     if arguments.command == "wrapper":
         try:
