@@ -30,7 +30,7 @@ proc late_arrival {pin} {
 }
 
 proc worst {args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
   if {[llength $paths] == 0} {
     return "n/a"
   }
@@ -100,11 +100,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set captures [lsort -real $captures]
   set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  # Bus pins are taken from the cell, since an escaped bit name matches no
+  # member of the bus.
   set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  set connected 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
-      lappend inputs [sta_pin $iterm]
+      incr connected
     }
+  }
+  if {[llength $inputs] < $connected} {
+    puts "FAIL  memory_clocks: $name has $connected connected inputs, the timer found [llength $inputs]"
+    exit 1
   }
   puts [format "%-32s %8.1f %8.1f %8.1f %8s %8s" $name $clock [lindex $captures 0] [lindex $captures end] \
     [worst -from $cell] [worst -to $inputs]]
