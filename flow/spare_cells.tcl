@@ -68,12 +68,14 @@ if {$stage eq "grid"} {
   set group 0
 } else {
   # Six groups ring each merge's slot choice, at the centre of the cells on
-  # its head_first and head_pop nets and of its queue's head_valid and full
-  # registers as the global placement put them, so that a change of the take
-  # condition is wired within a few microns.
+  # its head_first net and of its queue's head_valid and full registers as
+  # the global placement put them, so that a change of the take condition is
+  # wired within a few microns. The head_pop net is left out: it reaches the
+  # queue count and the admission logic, and drew the groups 40 um east of
+  # the queue head.
   set merge_cells {}
   foreach net [$block getNets] {
-    if {[regexp {g_pipe\[(\d+)\]\.u_pipe\.u_merge\.head_(first|pop)$} [string map {\\ ""} [$net getName]]]} {
+    if {[regexp {g_pipe\[(\d+)\]\.u_pipe\.u_merge\.head_first$} [string map {\\ ""} [$net getName]]]} {
       regexp {g_pipe\[(\d+)\]} [string map {\\ ""} [$net getName]] -> pipe
       foreach iterm [$net getITerms] {
         dict lappend merge_cells $pipe [$iterm getInst]
@@ -86,7 +88,7 @@ if {$stage eq "grid"} {
     }
   }
   if {[dict size $merge_cells] != 2} {
-    utl::error FLW 933 "The merges' head_first and head_pop nets and queue registers were not found for both pipes."
+    utl::error FLW 933 "The merges' head_first nets and queue registers were not found for both pipes."
   }
   set ring [expr {8 * $dbu}]
   dict for {pipe insts} $merge_cells {
