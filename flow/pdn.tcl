@@ -44,3 +44,15 @@ define_pdn_grid -name register_files -macro -cells {fakeregfile_.*} -voltage_dom
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+
+# Their power density is several times that of the other macros, and their
+# column lies midway between two of the core's M7 pairs, so their current
+# crossed up to 10 um of M6 and the drop peaked at their pins. A pair of M7
+# straps over the middle of each joins the M6 straps there to the M8 straps
+# that cross it.
+set register_file [[ord::get_db] findMaster fakeregfile_128x64]
+set register_file_width [expr {double([$register_file getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 \
+  -offset [expr {$register_file_width / 2 - 0.544}]
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
