@@ -95,8 +95,10 @@ proc own_hooks {connections} {
   return [dict values $own]
 }
 
-# Nearest free spare of the cell's kind to the mean place
-proc realize {cell places reference} {
+# Nearest free spare of the cell's kind to the mean place. A cell on the
+# head_first path takes an SLVT spare of the merge groups, and another
+# flavour only when no SLVT one of its kind is left.
+proc realize {cell places reference {flavor ""}} {
   upvar block block spares spares chosen chosen realized realized
   upvar module module changed_cells changed_cells
   lassign $cell name kind
@@ -113,13 +115,17 @@ proc realize {cell places reference} {
   set y [expr {$sum_y / [llength $places]}]
 
   set best ""
-  dict for {spare entry} $spares {
-    if {[lindex $entry 1] ne $kind || [dict exists $chosen $spare] || ![is_free $spare]} continue
-    lassign [location $spare] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $spare]
+  foreach wanted [list $flavor ""] {
+    dict for {spare entry} $spares {
+      if {[lindex $entry 1] ne $kind || [dict exists $chosen $spare] || ![is_free $spare]} continue
+      if {$wanted ne "" && ![string match *_$wanted [[$spare getMaster] getName]]} continue
+      lassign [location $spare] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $spare]
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     utl::error FLW 975 "No free spare $kind is left for $name."
@@ -250,7 +256,7 @@ foreach file $::env(RESPIN_PATCHES) {
   foreach cell $cells {
     lassign $cell name kind connections
     if {[dict exists $gates $name]} {
-      realize $cell [own_hooks $connections] "its own hooks"
+      realize $cell [own_hooks $connections] "its own hooks" SL
     }
   }
 
@@ -264,7 +270,7 @@ foreach file $::env(RESPIN_PATCHES) {
     if {[llength $own] > 0} {
       append reference " and its own hooks"
     }
-    realize $cell [concat [lmap gate $fed {location [dict get $realized $gate]}] $own] $reference
+    realize $cell [concat [lmap gate $fed {location [dict get $realized $gate]}] $own] $reference SL
   }
 
   # Other loads of the flops beside them
@@ -272,7 +278,7 @@ foreach file $::env(RESPIN_PATCHES) {
     lassign $cell name
     if {![dict exists $loads $name]} continue
     set sources [dict keys [dict get $loads $name]]
-    realize $cell [lmap flop $sources {location [dict get $realized $flop]}] [join $sources ", "]
+    realize $cell [lmap flop $sources {location [dict get $realized $flop]}] [join $sources ", "] SL
   }
 
   # The rest by their part's hooks

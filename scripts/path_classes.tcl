@@ -137,3 +137,17 @@ if {$failed} {
   puts "FAIL  path_classes: a class has no constrained path"
   exit 1
 }
+
+# ---------------------------------------------------------------- one path
+# PATH_FROM and PATH_TO may name a register and a pin whose path is then
+# reported cell by cell, to set one layout against another.
+if {[info exists ::env(PATH_FROM)] && [info exists ::env(PATH_TO)]} {
+  set from [get_cells -quiet [escaped $::env(PATH_FROM)]]
+  set to [get_pins -quiet -of_objects [get_cells -quiet [escaped [file dirname $::env(PATH_TO)]]] \
+    -filter "name == [file tail $::env(PATH_TO)]"]
+  if {[llength $from] != 1 || [llength $to] != 1} {
+    puts "FAIL  path_classes: $::env(PATH_FROM) or $::env(PATH_TO) not found"
+    exit 1
+  }
+  report_checks -from $from -to $to -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
