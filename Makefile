@@ -111,32 +111,41 @@ respin-stages:
 # views of all three with their timing models checked against the layout.
 FINAL_DEF := $(RESULTS)/6_final.def
 RESPIN_TREE_DIR := build/respin/$(RESPIN_VARIANT)/tree
-SIGNOFF_FLAGS ?=
+
+# make signoff is the release sign-off. A tree with changes that are not yet
+# recorded runs it with SIGNOFF_FLAGS= or SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?= --release
 
 # The sign-off command runs in a target of its own. Make runs every recipe
 # line that calls make even under -n, so a dry run of signoff would start it.
+# The sign-off runs go on beside the own checks and views, which read the
+# same layouts and write elsewhere.
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
 	for variant in $(RESPIN_VARIANTS); do \
 	  $(MAKE) respin-build RESPIN_VARIANT=$$variant || exit 1; \
 	done
+	$(MAKE) grade-designs
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	  $(MAKE) signoff-runs || status=1; \
+	  $(MAKE) signoff-runs > $(SIGNOFF_LOGS)/signoff-runs.log 2>&1 & runs=$$!; \
 	  $(MAKE) own-checks || status=1; \
 	  for variant in $(RESPIN_VARIANTS); do \
 	    $(MAKE) own-checks-respin RESPIN_VARIANT=$$variant || status=1; \
 	  done; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views-respin || status=1; \
+	  wait $$runs || status=1; \
+	  cat $(SIGNOFF_LOGS)/signoff-runs.log; \
 	  exit $$status
 
 # Every layout signs off at both speed grades, two runs at a time. Each
 # run's lines go to a log of its own and are printed when it ends.
+SIGNOFF_LOGS := build/signoff-logs
 SPEED_GRADE_PERIOD_NS := 0.689
 SIGNOFF_CONFIGS := gelada_rru gelada_rru_1450 \
   $(foreach variant,$(RESPIN_VARIANTS),gelada_rru_$(variant) gelada_rru_$(variant)_1450)
-SIGNOFF_LOGS := build/signoff-logs
 
 signoff-runs: grade-designs
 	@mkdir -p $(SIGNOFF_LOGS)
