@@ -118,30 +118,27 @@ SIGNOFF_FLAGS ?= --release
 
 # The sign-off command runs in a target of its own. Make runs every recipe
 # line that calls make even under -n, so a dry run of signoff would start it.
-# The sign-off runs go on beside the own checks and views, which read the
-# same layouts and write elsewhere.
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
 	for variant in $(RESPIN_VARIANTS); do \
 	  $(MAKE) respin-build RESPIN_VARIANT=$$variant || exit 1; \
 	done
-	$(MAKE) grade-designs
-	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	  $(MAKE) signoff-runs > $(SIGNOFF_LOGS)/signoff-runs.log 2>&1 & runs=$$!; \
+	  $(MAKE) signoff-runs || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  for variant in $(RESPIN_VARIANTS); do \
 	    $(MAKE) own-checks-respin RESPIN_VARIANT=$$variant || status=1; \
 	  done; \
 	  $(MAKE) views || status=1; \
 	  $(MAKE) views-respin || status=1; \
-	  wait $$runs || status=1; \
-	  cat $(SIGNOFF_LOGS)/signoff-runs.log; \
 	  exit $$status
 
 # Every layout signs off at both speed grades, two runs at a time. Each
-# run's lines go to a log of its own and are printed when it ends.
+# run's lines go to a log of its own and are printed when it ends. Two runs
+# whose timing sessions start together leave about 3 GB of the machine's
+# 47 GB free, so the second of a pair starts five minutes after the first.
+SIGNOFF_STAGGER_S ?= 300
 SIGNOFF_LOGS := build/signoff-logs
 SPEED_GRADE_PERIOD_NS := 0.689
 SIGNOFF_CONFIGS := gelada_rru gelada_rru_1450 \
@@ -153,6 +150,7 @@ signoff-runs: grade-designs
 	  while [ $$# -gt 0 ]; do \
 	    pids=""; \
 	    for name in $$1 $${2:-}; do \
+	      [ -z "$$pids" ] || sleep $(SIGNOFF_STAGGER_S); \
 	      echo "signoff run signoff/$$name.toml $(SIGNOFF_FLAGS)"; \
 	      signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$!:$$name"; \
 	    done; \
