@@ -136,9 +136,11 @@ signoff:
 
 # Every layout signs off at both speed grades, two runs at a time. Each
 # run's lines go to a log of its own and are printed when it ends. Two runs
-# whose timing sessions start together leave about 3 GB of the machine's
-# 47 GB free, so the second of a pair starts five minutes after the first.
-SIGNOFF_STAGGER_S ?= 300
+# on all 15 cores each left 1.3 GB of the machine's 47 GB free when their
+# timing sessions met, so each run takes seven cores and the second of a
+# pair starts two minutes after the first.
+SIGNOFF_JOBS      ?= 7
+SIGNOFF_STAGGER_S ?= 120
 SIGNOFF_LOGS := build/signoff-logs
 SPEED_GRADE_PERIOD_NS := 0.689
 SIGNOFF_CONFIGS := gelada_rru gelada_rru_1450 \
@@ -151,8 +153,9 @@ signoff-runs: grade-designs
 	    pids=""; \
 	    for name in $$1 $${2:-}; do \
 	      [ -z "$$pids" ] || sleep $(SIGNOFF_STAGGER_S); \
-	      echo "signoff run signoff/$$name.toml $(SIGNOFF_FLAGS)"; \
-	      signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$!:$$name"; \
+	      echo "signoff run -j $(SIGNOFF_JOBS) signoff/$$name.toml $(SIGNOFF_FLAGS)"; \
+	      signoff run -j $(SIGNOFF_JOBS) signoff/$$name.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & \
+	      pids="$$pids $$!:$$name"; \
 	    done; \
 	    for entry in $$pids; do \
 	      wait $${entry%%:*} || status=1; \
