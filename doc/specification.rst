@@ -523,8 +523,14 @@ Layers      Use
 ==========  ==========================================================================
 M1, M2      standard-cell rails
 M5, M6      core straps, and the macro grids that join the macro M4 power pins from M5
+M7          core straps at 21.6 um, and one pair over the middle of each register file
 M8, M9      power straps only, the supplies entering at the M9 strap pins
 ==========  ==========================================================================
+
+A register file draws about seven times the power density of a 256x128 macro, and its column
+lies midway between two pairs of core M7 straps. Its own M7 pair joins the M6 straps under it to
+the M8 straps across it, so that its current does not cross up to 10 um of M6. At 689 ps this
+took the drop at the register files from 2.99% to the figures of runs/ir_1.rst.
 
 The static IR drop limit is 3% per rail. The macros are assumed to draw the power below, which the
 specification gives for the analysis.
