@@ -103,9 +103,10 @@ set memory_lead 12.0
 # taking it would break that, and its capture heads are not raised, since a
 # raised head adds to the skew that the memories' lead needs. The skew over
 # flops and memory clock pins on the extracted layout came out 5 to 9 ps
-# above this figure in the trials (runs/recovery_1.rst), under the 60 ps
-# limit.
-set memory_skew 48.0
+# above this figure in the trials (runs/recovery_1.rst), and 14 ps above 48
+# once the repairs closed at 689 ps (62 ps, runs/grade_1.rst), so the bound
+# keeps 4 ps more than the 60 ps limit needs.
+set memory_skew 44.0
 set capture_of {}
 foreach head [dict keys $segment_of] {
   if {![regexp {^clock_memory_} [$head getName]]} continue
