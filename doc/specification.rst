@@ -484,7 +484,8 @@ within 12 ps of one latency by delay cells before timing repair. Each SRAM has a
 own, hung from the rib above the segment nearest its clock pin, one segment buffer earlier than the
 register heads. It is balanced no later than the earliest register that captures its read data and
 at most 20 ps before it, which the read cycle gains and the address and write data pins, with the
-decode cycle's margin, give up. Flops and clock buffers are LVT. ``pclk`` drives the APB side and
+decode cycle's margin, give up. No memory is brought more than 44 ps before the latest register
+heads, so that the skew over flops and macro clock pins stays within its limit once extracted. Flops and clock buffers are LVT. ``pclk`` drives the APB side and
 scan chain 15 at the south centre.
 
 The core insertion delay is budgeted as follows.
@@ -579,8 +580,10 @@ The base carries 69 groups of 13 spare cells, 897 in all (1.5% of the logic cell
 holds a tie cell, two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1
 and two scan flops. 45 groups stand on a grid over the die and 12 at retirement, on either side of
 the register file column, from the first placement. The other 12 ring the two merges, placed after
-the full global placement around the cells of each merge's take-new condition. These 12 groups are
-SLVT, because they take over ``head_first`` in the first respin change (section 14.3). Spare flops
+the full global placement around the cells of each merge's ``head_first`` net and its queue's
+``head_valid`` and ``full`` registers. These 12 groups are SLVT, because they take over
+``head_first`` in the first respin change (section 14.3), and the respin takes its cells on that
+path from them. Spare flops
 are scan flops on ungated clock leaves and in the scan chains. Spare inputs are tied to the group's
 tie cell. The spares are fixed before the clock tree is built. doc/spare_cells.rst maps every group.
 

@@ -8,7 +8,7 @@ ir groups with signoff/gelada_rru_1450.toml (run ``so1450_r12``). Paths were
 then read by class with scripts/path_classes.tcl and by memory with
 scripts/memory_clocks.tcl, both in OpenROAD on the sign-off database with its
 SS parasitics and the functional constraints of the grade. Three layouts
-followed, each built whole from synthesis and judged by the slack and
+followed, each built from synthesis and judged by the slack and
 electrical groups at 689 ps.
 
 Release 1.2 at 689 ps
@@ -45,15 +45,15 @@ changed. No pipeline stage was added, no logic moved across a register and the
 memory clock rule is unchanged. The head_first reserve rose to 140 ps in the
 same file.
 
-The same decode path in the final layout (run ``so_g3_1450``) reads +62.5 ps.
-The data reaches the address 70.0 ps earlier (860.2 against 930.2 ps). The
+The same decode path in the final layout (run ``so_g4_1450``) reads +51.0 ps.
+The data reaches the address 56.0 ps earlier (874.2 against 930.2 ps). The
 two hold buffers are gone, and synthesis at 689 ps rebuilt the cone, which
 now has 15 cells after the register in place of 17. The capture clock also
-shares more of the tree with the launch (reconvergence credit 26.6 against
+shares more of the tree with the launch (reconvergence credit 26.9 against
 16.4 ps)::
 
     1.2:  _060566_/Y (XOR2x2_ASAP7_75t_L)  861.5 -> hold11839 888.2 -> hold11840 929.7 -> addr_in[5] 930.2   slack -23.3
-    1.3:  _060712_/Y (XOR2x2_ASAP7_75t_L)  858.9 -> addr_in[5] 860.2                                      slack +62.5
+    1.3:  _060712_/Y (XOR2x2_ASAP7_75t_L)  873.0 -> addr_in[5] 874.2                                      slack +51.0
 
 The synthesized netlist grew from 55,943 to 56,122 cells (FLOW-040 of the
 synthesis log: the clock of 689 ps met with 5 ps to spare by its layout
@@ -75,43 +75,56 @@ g1       layout mode at 689 ps, head_first reserve 140   +6.7 / +9.5     +6.5   
 g2       g1 and SLVT spare groups beside the merges      +3.3 / +4.1     +6.4            +4.1
 g3       g2, merge groups centred on the queue heads,    +11.0 / +4.8    +16.1           +2.9
          M7 straps over the register files
+g4       g3, memories within 44 ps of the latest         +9.9 / +4.2     +10.0           +4.0
+         register heads at the tree, in place of 48
 =======  ==============================================  ==============  ==============  ============
 
-g3 is the release 1.3 base. The centring of the merge groups and the grid
+g4 is the release 1.3 base. The centring of the merge groups and the grid
 change are in runs/respin_6.rst and runs/ir_1.rst. Neither was aimed at the
-paths above, and the 9.7 ps that g3 gained over g2 is layout variation of the
-same netlist.
+paths above, and the setup differences between g2, g3 and g4 are layout
+variation of the same netlist. g3 met every sign-off check at 740 ps in a
+whole run with --record (SIGNOFF PASS, setup +67.1 ps), but the project's
+clock check read 62.3 ps of skew at SS over flops and macro clock pins,
+against 60 ps. Its earliest sinks were three memory clock pins (269.8 to
+272.3 ps, early) and its latest a leaf of trie level 4 (332.1 ps, late).
+The tree's clock equalizing bounds the memories' lead against the latest
+register heads at 48 ps, and the extracted layout had come out 5 to 9 ps
+above that bound before (runs/recovery_1.rst) but 14 ps above it at 689 ps.
+g4 rebuilt the tree from the same placement with the bound at 44 ps and
+read 54.2 ps. The whole run of g3 at 689 ps was stopped by the machine's
+out-of-memory killer when it ran beside the run at 740 ps on all cores, and
+was not repeated on g3.
 
 Paths by class
 ==============
 
 The table gives the worst setup slack of each class at SS and 689 ps, in ps,
-on the release 1.2 layout and on g3.
+on the release 1.2 layout and on g4.
 
 =============================================  =========  =========
-Class                                          1.2        1.3 (g3)
+Class                                          1.2        1.3 (g4)
 =============================================  =========  =========
-Trie read cycle (macro to stage register)      -8.6       +38.2
-Trie decode cycle (into a trie macro)          -23.3      +19.9
-Context and result memories, inputs            +29.8      +69.6
-Context and result memories, read data         +149.7     +140.2
-Merge and recirculation queue                  +21.3      +79.7
-Through head_first                             +119.4     +178.8
-Request inputs                                 +34.8      +61.7
-Request ready output                           +50.7      +98.2
-Result outputs                                 +65.1      +96.3
-Result ready input                             -4.4       +16.1
-Exception outputs                              +75.6      +127.4
-Exception ready input                          +13.3      +30.1
-APB inputs                                     +4779.4    +4749.9
-APB outputs                                    +5126.1    +5180.2
-Reset inputs                                   +558.0     +527.6
-Crossing pclk to clk                           +51.7      +107.2
-Crossing clk to pclk                           +453.2     +455.6
+Trie read cycle (macro to stage register)      -8.6       +20.4
+Trie decode cycle (into a trie macro)          -23.3      +24.3
+Context and result memories, inputs            +29.8      +64.7
+Context and result memories, read data         +149.7     +157.8
+Merge and recirculation queue                  +21.3      +49.5
+Through head_first                             +119.4     +171.6
+Request inputs                                 +34.8      +45.7
+Request ready output                           +50.7      +75.8
+Result outputs                                 +65.1      +75.6
+Result ready input                             -4.4       +10.0
+Exception outputs                              +75.6      +115.6
+Exception ready input                          +13.3      +28.1
+APB inputs                                     +4779.4    +4766.6
+APB outputs                                    +5126.1    +5177.4
+Reset inputs                                   +558.0     +530.5
+Crossing pclk to clk                           +51.7      +110.5
+Crossing clk to pclk                           +453.2     +452.7
 =============================================  =========  =========
 
 The result ready input met at 689 ps in every layout closed at that period
-(+6.5, +6.4 and +16.1 ps). Its path runs from the port into the output
+(+6.5, +6.4, +16.1 and +10.0 ps). Its path runs from the port into the output
 queue's load and shift, whose clock gate enables it ends on. The RTL was
 therefore left as it is, and the streams' cycle behaviour is unchanged.
 
@@ -126,38 +139,38 @@ the macro's address, data and enable pins, all in ps at SS.
 ========================  ==========  ==========  ==========  ==========  ==========  ==========
 Memory                    Late, 1.2   Read, 1.2   Input, 1.2  Late, 1.3   Read, 1.3   Input, 1.3
 ========================  ==========  ==========  ==========  ==========  ==========  ==========
-g_pipe[0].u_ctx_mem            -11.0       283.3        33.4        -9.9       270.5        74.7
-g_pipe[0].u_level_1            -22.4        17.8       116.7       -16.4        38.6       166.5
-g_pipe[0].u_level_2            -21.9         9.3        24.3       -11.2        63.4        45.5
-g_pipe[0].u_level_3             -9.6        17.4        -5.9       -20.2        61.4        39.8
-g_pipe[0].u_level_4            -10.6        12.8        14.5       -20.4        58.2        35.8
-g_pipe[0].u_level_5             -9.8        25.4         1.4       -15.6        48.7        46.9
-g_pipe[0].u_level_6             -1.5        14.6        10.5       -27.4        52.7        56.8
-g_pipe[0].u_level_7            -24.2        22.9         8.9       -17.1        38.2        28.0
-g_pipe[0].u_level_8            -21.2        -8.6         9.0       -14.0        39.7        43.0
-g_pipe[0].u_root               -25.2       304.3        62.5        -9.8       291.0       102.7
-g_pipe[0].u_target             -22.2       358.9        -4.5       -23.1       355.6        42.7
-g_pipe[0].u_res_mem             -8.5       183.1        29.8        -6.9       140.2        71.7
-g_pipe[1].u_ctx_mem            -16.7       305.2        34.7       -16.2       297.3        71.5
-g_pipe[1].u_level_1             -9.6        -7.1       182.2       -13.3        54.9       158.8
-g_pipe[1].u_level_2            -22.7        25.9        11.9       -14.8        55.9        19.9
-g_pipe[1].u_level_3              2.1        22.8        -5.2        -9.8        63.7        44.8
-g_pipe[1].u_level_4             -5.2        -2.0       -15.6       -32.8        76.0        19.9
-g_pipe[1].u_level_5            -21.7         7.7        12.5       -10.4        59.7        46.0
-g_pipe[1].u_level_6            -10.7        11.1       -12.4       -11.7        64.7        51.2
-g_pipe[1].u_level_7             -6.4        18.5        15.6       -20.2        54.1        38.2
-g_pipe[1].u_level_8            -10.9        28.9       -23.3        -4.8        45.7        36.6
-g_pipe[1].u_root               -19.7       304.7        55.8        -9.0       292.4       114.1
-g_pipe[1].u_target             -25.2       356.8       -18.0       -11.2       339.5        23.9
-g_pipe[1].u_res_mem            -14.6       149.7        32.0       -12.5       160.4        69.6
-u_encap                        -17.6       293.8       116.9       -21.5       310.5       115.1
+g_pipe[0].u_ctx_mem            -11.0       283.3        33.4       -12.1       264.7        70.9
+g_pipe[0].u_level_1            -22.4        17.8       116.7         0.6        26.5       171.6
+g_pipe[0].u_level_2            -21.9         9.3        24.3       -10.3        20.4        42.5
+g_pipe[0].u_level_3             -9.6        17.4        -5.9       -12.0        44.8        34.0
+g_pipe[0].u_level_4            -10.6        12.8        14.5       -20.8        36.2        32.1
+g_pipe[0].u_level_5             -9.8        25.4         1.4       -13.9        30.0        33.1
+g_pipe[0].u_level_6             -1.5        14.6        10.5       -10.3        44.7        35.8
+g_pipe[0].u_level_7            -24.2        22.9         8.9       -16.7        28.4        42.1
+g_pipe[0].u_level_8            -21.2        -8.6         9.0       -14.8        34.7        26.9
+g_pipe[0].u_root               -25.2       304.3        62.5        -2.1       275.5       108.0
+g_pipe[0].u_target             -22.2       358.9        -4.5        -4.5       339.7        24.3
+g_pipe[0].u_res_mem             -8.5       183.1        29.8       -10.8       157.8        64.7
+g_pipe[1].u_ctx_mem            -16.7       305.2        34.7        -0.4       270.3        95.5
+g_pipe[1].u_level_1             -9.6        -7.1       182.2       -13.3        28.7       178.6
+g_pipe[1].u_level_2            -22.7        25.9        11.9        -1.5        32.3        32.4
+g_pipe[1].u_level_3              2.1        22.8        -5.2        -6.9        21.5        43.1
+g_pipe[1].u_level_4             -5.2        -2.0       -15.6       -18.1        33.7        27.9
+g_pipe[1].u_level_5            -21.7         7.7        12.5        -5.2        37.0        31.0
+g_pipe[1].u_level_6            -10.7        11.1       -12.4       -10.5        39.4        28.9
+g_pipe[1].u_level_7             -6.4        18.5        15.6       -20.7        37.6        35.2
+g_pipe[1].u_level_8            -10.9        28.9       -23.3       -17.4        28.1        31.7
+g_pipe[1].u_root               -19.7       304.7        55.8        -6.4       276.0       131.9
+g_pipe[1].u_target             -25.2       356.8       -18.0       -12.3       344.3        27.3
+g_pipe[1].u_res_mem            -14.6       149.7        32.0         1.3       157.9        91.7
+u_encap                        -17.6       293.8       116.9        -7.4       293.3       143.4
 ========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 At the tree each memory is brought no later than its earliest capture
 register and at most 20 ps before it. After the repairs that follow the tree,
-the leads read +2.1 to -25.2 ps on 1.2 and -4.8 to -32.8 ps on 1.3, so two
-memories of 1.3 (pipe 1 level 4, pipe 0 level 6) stand more than 20 ps ahead.
-Both have read and input slack of 35 ps or more.
+the leads read +2.1 to -25.2 ps on 1.2 and +1.3 to -20.8 ps on 1.3. Two
+memories of 1.3 (pipe 0 level 4, pipe 1 level 7) stand up to 0.8 ps more than
+20 ps ahead, and both have read and input slack of 32 ps or more.
 
 Not checked
 ===========
