@@ -91,15 +91,19 @@ Clocks and modes
 The block has two clocks, which are asynchronous to each other. Their periods in the two modes are
 given below.
 
-=====  =====================  ==================  ==================
-Clock  Use                    func                shift
-=====  =====================  ==================  ==================
-clk    core                   740 ps (1.35 GHz)   10 ns (100 MHz)
-pclk   APB, scan chain 15     10 ns (100 MHz)     10 ns (100 MHz)
-=====  =====================  ==================  ==================
+=====  =====================  ==================  ==================  ==================
+Clock  Use                    func, 1.35 GHz      func, 1.45 GHz      shift
+=====  =====================  ==================  ==================  ==================
+clk    core                   740 ps              689 ps              10 ns (100 MHz)
+pclk   APB, scan chain 15     10 ns (100 MHz)     10 ns (100 MHz)     10 ns (100 MHz)
+=====  =====================  ==================  ==================  ==================
 
-Both clocks are timed with 25 ps of setup and 10 ps of hold uncertainty. Every path between them
-is bounded by 740 ps and has no hold check, so the top needs no relation between them.
+One layout serves both speed grades. Its constraints are constraints/gelada_rru_func.sdc and
+constraints/gelada_rru_shift.sdc at 1.35 GHz, and gelada_rru_func_1450.sdc and
+gelada_rru_shift_1450.sdc at 1.45 GHz, which differ in the core period and in the bound on the
+paths between the clocks. Both clocks are timed with 25 ps of setup and 10 ps of hold uncertainty.
+Every path between them is bounded by the core period of the grade and has no hold check, so the
+top needs no relation between them.
 
 Clock insertion delay
 ---------------------
@@ -152,7 +156,8 @@ Ports                                                                Dir  Clock 
 
 The block was closed with ``clk`` and ``pclk`` driven by a ``BUFx4_ASAP7_75t_L`` and every other
 input by a ``BUFx2_ASAP7_75t_L``. ``rst_n`` and ``presetn`` have no budget against a clock. Each
-enters a two-stage synchronizer, and its delay to it is bounded by 740 ps without clock latency.
+enters a two-stage synchronizer, and its delay to it is bounded by the core period of the grade
+without clock latency.
 
 Every input meets hold at SS, TT and FF, in the func and shift modes, both with these drivers and
 with none, against its minimum delay of 0 from the mean clock arrival and the 10 ps hold
@@ -256,7 +261,8 @@ The target then checks the views and fails on any miss. Every file must be prese
 Each model, the LEF abstract and the netlist must hold exactly the ports of the routed DEF, with
 their directions. Each model must be of its corner's supply voltage, and the late clock-to-output
 of ``m_res_tvalid`` (10 fF, ideal clock edge) must exceed the clock insertion, stay within the
-740 ps period, and fall from SS through TT to FF. ``make views-check-faults`` shows each check
+740 ps period, and fall from SS through TT to FF. The mode constraints of each grade must carry
+its period. ``make views-check-faults`` shows each check
 failing on a folder with the SS and FF models swapped, a port renamed and a file missing.
 
 Each timing model is then checked port by port against the routed block (``make
@@ -304,6 +310,8 @@ gelada_rru_tt.spef         parasitics for TT
 gelada_rru_ff.spef         parasitics for FF
 gelada_rru_func.sdc        constraints of the func mode, as the sign-off reads them
 gelada_rru_shift.sdc       constraints of the shift mode, as the sign-off reads them
+gelada_rru_func_1450.sdc   constraints of the func mode at the 1.45 GHz grade
+gelada_rru_shift_1450.sdc  constraints of the shift mode at the 1.45 GHz grade
 =========================  ======================================================================
 
 The kit's extraction rules hold one model, so the three SPEF files come from the same extraction.
@@ -333,16 +341,27 @@ three layouts of release 1.1, every port figure but the setup of the two reset i
 agrees within 0.6 ps (run model_check_1), and on those of release 1.2 within 0.63 ps (run
 signoff_8).
 
-The reset inputs ``rst_n`` and ``presetn`` are bounded by 740 ps to their synchronizers with the
-clock latency ignored. The model's setup of these pins counts from the clock pin and holds the
+The reset inputs ``rst_n`` and ``presetn`` are bounded by the core period (740 ps, or 689 ps at the
+1.45 GHz grade) to their synchronizers with the clock latency ignored. The model's setup of these pins counts from the clock pin and holds the
 synchronizer's clock latency (280 ps for ``rst_n`` at SS), which the same bound on the model no
 longer takes off, so that bound is looser by the latency. A top that keeps the bound must take the
-model's ``max_clock_tree_path`` of the pin's clock off the 740 ps. The model check lists both pins
+model's ``max_clock_tree_path`` of the pin's clock off the period. The model check lists both pins
 for this cause and passes them only where the difference is the latency within the bar.
 
-The models leave out the path exceptions that name an end point, which are the 740 ps bounds
-between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc depends
-on them. ``test_mode`` and ``scan_en``, which the func mode holds, and the unread inputs and
+The models leave out the path exceptions that name an end point, which are the bounds of one core
+period between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc
+depends on them.
+
+One set of models serves both speed grades. A model holds the block's arcs (setup, hold,
+clock-to-output and clock tree paths), and none of them depends on the core period: the period
+enters only the reset bound and the clock bounds above, which no arc carries, and the layout's
+reserve on ``head_first``, which no sign-off mode and no model reads. ``make views`` proves this on
+every layout. It writes the three models again from the func constraints of the 1.45 GHz grade
+without the port drivers (``make views-grade-check``), and requires every pin attribute and every
+table of every arc to equal the committed model's within the model check's bar, with the tables
+read at the points of both. ``make views-grade-check-faults`` shows the check failing on an SS
+model whose hold of ``s_req_tdata[34]`` is raised by 3 ps. A top of either grade reads the same
+models with its own period. ``test_mode`` and ``scan_en``, which the func mode holds, and the unread inputs and
 constant outputs that the sign-off configuration lists carry no arcs.
 
 Views on the macros' abstract models
