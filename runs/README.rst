@@ -41,6 +41,17 @@ input_hold_1  6442d58    sign-off [6]     +27.7       0       +3.3     0        
 signoff_8     57da37d    release [7]      +27.7       0       +3.3     0           0      11,697 um2 cells
 respin_5      57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
 respin_5      57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
+so1450_r12    57da37d    sign-off [8]     -23.3       -184    +3.3     0           0      689 ps
+g1            abf268e    sign-off [9]     +6.5        0       +3.9     0           0      2,190 hold buffers
+g2            2f8bba0    sign-off [9]     +6.4        0       +4.1     0           0      2,265 hold buffers
+g3            e5c9d0d    sign-off [9]     +16.1       0       +2.9     0           0      2,363 hold buffers
+g4            389a60f    sign-off [9]     +10.0       0       +4.0     0           0      2,998 hold buffers
+signoff_9     389a60f    sign-off [10]    +61.0       0       +4.0     0           0      11,859 um2 cells
+signoff_9     389a60f    sign-off [10]    +10.0       0       +4.0     0           0      689 ps
+respin_6      389a60f    sign-off [10]    +60.3       0       +4.0     0           0      respin1, 740 ps
+respin_6      389a60f    sign-off [10]    +9.3        0       +4.0     0           0      respin1, 689 ps
+respin_6      389a60f    sign-off [10]    +60.3       0       +4.1     0           0      respin, 740 ps
+respin_6      389a60f    sign-off [10]    +9.3        0       +4.1     0           0      respin, 689 ps
 ============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -56,10 +67,17 @@ base rebuilt with the input hold fix before the other changes of release
 1.2.
 [7] Whole sign-off with the release bars and --record, on a clean build, the
 runs of release 1.2 (runs/release_3.rst).
+[8] The slack, power and ir groups with signoff/gelada_rru_1450.toml on the
+release 1.2 layout (runs/grade_1.rst).
+[9] The slack and electrical groups at 689 ps on the layouts of
+runs/grade_1.rst, the last of which is the release 1.3 base. Hold buffers
+from the flow's final report.
+[10] Whole sign-off with --record at 740 ps and 689 ps on a clean build of
+389a60f, the runs of release 1.3 (runs/release_4.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
-signoff_8.rst, respin_1.rst to respin_5.rst, recovery_1.rst, input_hold_1.rst
-and the release records release_1.rst to release_3.rst. signoff_5 and respin_1 come
+signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
+grade_1.rst, ir_1.rst and the release records release_1.rst to release_4.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -98,4 +116,8 @@ model_check_1.rst         the timing models of release 1.1 against the
                           routed layouts, port by port
 input_hold_1.rst          hold at the inputs with and without the port
                           drivers, release 1.1 against the rebuilt base
+grade_1.rst               timing closure at 689 ps, paths by class and
+                          memories, the layouts g1 to g4
+ir_1.rst                  IR drop at 689 ps and the register files' M7 pair
+release_4.rst             the clean sign-off of release 1.3 at both grades
 ========================  ===================================================
