@@ -79,7 +79,7 @@ RTL), but for the port check of the hand-off timing models, which failed on
 one figure, so `make signoff` ended with exit 2 (see Open). The release bars
 (`signoff run --release`) were not run on release 1.3.
 
-**Release 1.3** is marked on commit @RELEASE@ (tag release-1.3), which adds
+**Release 1.3** is marked on commit e4d69bc (tag release-1.3), which adds
 the recorded figures and the run records to the inputs of 389a60f. Against
 release 1.2 it adds the 1.45 GHz grade and changes the layout for it:
 
