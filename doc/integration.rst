@@ -289,7 +289,8 @@ corner and figure, with its port, to build/views/work/REVISION/model_check/summa
 that differs by the model's method is listed by port in scripts/views_model_exceptions.txt with
 its cause and reason, and passes only if the difference less that cause is within the bar.
 ``make views-model-check-faults`` shows the check failing on an SS model whose hold of
-``s_req_tdata[34]`` is raised by 3 ps, and on a TT model with a port renamed.
+``s_req_tdata[34]`` is raised by 3 ps, on a TT model with a port renamed, and on an FF model whose
+setup of ``m_res_tready`` is lowered by 3 ps, which its listed cause does not explain.
 
 Files
 -----
@@ -347,6 +348,19 @@ synchronizer's clock latency (280 ps for ``rst_n`` at SS), which the same bound 
 longer takes off, so that bound is looser by the latency. A top that keeps the bound must take the
 model's ``max_clock_tree_path`` of the pin's clock off the period. The model check lists both pins
 for this cause and passes them only where the difference is the latency within the bar.
+
+The model writer leaves out timing arcs between two outputs of one cell. The only such arc in the
+block is the full adder's carry to its sum (``FAx1`` ``CON`` to ``SN``, 465 cells in the base of
+release 1.3), so a path through an adder's carry and then its sum is timed in the model by the
+adder's direct arcs alone, which are shorter. The flat session of the model check also times the
+block with those arcs disabled, and only ``m_res_tready`` moves: at FF its worst setup path runs
+through two adders into ``u_encap.credits[1]``, and the FF model's setup of the pin is 0.86 ps
+(rise) and 1.01 ps (fall) below the flat figure in the base, 0.85 and 1.01 ps in respin1. The
+model's worst path there is the next endpoint, a clock gate's enable in the output queue. At SS and
+TT another path into the credit logic is worse, and the models agree with the flat figures. A top
+that times ``m_res_tready`` from the FF model takes 1.01 ps more setup margin at that pin; the pin
+has about 190 ps of setup slack at FF. The check lists the pin for this cause and passes it only
+where the model equals the block timed without those arcs within the bar (run model_check_2).
 
 The models leave out the path exceptions that name an end point, which are the bounds of one core
 period between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc

@@ -154,31 +154,40 @@ views-check-faults:
 	grep "^FAIL  views: missing or empty: gelada_rru_ff.spef" $(VIEWS_FAULTS)/missing.log
 
 # The model check must fail on the SS model with the hold of
-# s_req_tdata[34] raised by 3 ps, and on the TT model with a port renamed.
-# Both are timed against the flat figures of views-model-check.
+# s_req_tdata[34] raised by 3 ps, on the TT model with a port renamed, and
+# on the FF model with the setup of m_res_tready lowered by 3 ps, which its
+# listed cause does not explain. All are timed against the flat figures of
+# views-model-check.
 VIEWS_MODEL_FAULTS = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/model_faults
 
 views-model-check-faults:
 	@test -s $(VIEWS_MODEL_WORK)/flat_ff.txt || { echo "FAIL  views model: no flat timing in $(VIEWS_MODEL_WORK), run make views-model-check"; exit 1; }
 	rm -rf $(VIEWS_MODEL_FAULTS)
-	for fault in arc port; do \
+	for fault in arc port cause; do \
 	  mkdir -p $(VIEWS_MODEL_FAULTS)/$$fault/models; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    ln -s $(abspath $(VIEWS_DIR))/gelada_rru_$$corner.lib $(VIEWS_MODEL_FAULTS)/$$fault/models/; \
 	  done; \
 	done
-	rm $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib
+	rm $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib \
+	  $(VIEWS_MODEL_FAULTS)/cause/models/gelada_rru_ff.lib
 	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ss.lib \
 	  --output $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib \
 	  --pin 's_req_tdata[34]' --timing-type hold_rising --table rise_constraint --shift 3
 	sed 's/pin("s_req_tvalid")/pin("s_req_tvalid_renamed")/' $(VIEWS_DIR)/gelada_rru_tt.lib \
 	  > $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib
+	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ff.lib \
+	  --output $(VIEWS_MODEL_FAULTS)/cause/models/gelada_rru_ff.lib \
+	  --pin m_res_tready --timing-type setup_rising --table rise_constraint --shift -3
 	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/arc,$(VIEWS_MODEL_FAULTS)/arc/models)
 	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/port,$(VIEWS_MODEL_FAULTS)/port/models)
 	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/arc) > $(VIEWS_MODEL_FAULTS)/arc.log 2>&1
 	grep "^FAIL  views model: ss hold s_req_tdata\[34\] rise: model" $(VIEWS_MODEL_FAULTS)/arc.log
 	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/port) > $(VIEWS_MODEL_FAULTS)/port.log 2>&1
 	grep "^FAIL  views model: tt s_req_tvalid: not found in the model timing" $(VIEWS_MODEL_FAULTS)/port.log
+	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/cause,$(VIEWS_MODEL_FAULTS)/cause/models)
+	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/cause) > $(VIEWS_MODEL_FAULTS)/cause.log 2>&1
+	grep "^FAIL  views model: ff setup m_res_tready rise: model .* after the output-arc of" $(VIEWS_MODEL_FAULTS)/cause.log
 
 # ---------------------------------------------------------------- document
 # Pin and supply tables

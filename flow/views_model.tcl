@@ -78,6 +78,43 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e30}
 }
 
+# Arcs between two outputs of one cell, such as a full adder's carry to its
+# sum. The model writer leaves them out, so a path through one is timed in
+# the model by the cell's direct arcs alone.
+proc output_arcs {} {
+  set arcs {}
+  foreach lib_cell [lsort -unique [lmap cell [get_cells -hierarchical *] {get_property $cell ref_name}]] {
+    set pairs {}
+    set library_cell [lindex [get_lib_cells -quiet */$lib_cell] 0]
+    if {$library_cell eq ""} {
+      continue
+    }
+    foreach arc_set [$library_cell timing_arc_sets] {
+      set from [[$arc_set from] bus_name]
+      set to   [[$arc_set to] bus_name]
+      if {[get_property [lindex [get_lib_pins */$lib_cell/$from] 0] direction] eq "output"
+          && [get_property [lindex [get_lib_pins */$lib_cell/$to] 0] direction] eq "output"} {
+        lappend pairs [list $from $to]
+      }
+    }
+    foreach pair [lsort -unique $pairs] {
+      lappend arcs [list $lib_cell {*}$pair [get_cells -hierarchical * -filter "ref_name == $lib_cell"]]
+    }
+  }
+  return $arcs
+}
+
+proc set_output_arcs {disable} {
+  foreach arc $::output_arcs {
+    lassign $arc lib_cell from to cells
+    if {$disable} {
+      set_disable_timing -from $from -to $to $cells
+    } else {
+      unset_disable_timing -from $from -to $to $cells
+    }
+  }
+}
+
 foreach port $ports {
   puts $figures "port [get_full_name $port] [get_property $port direction]"
 }
@@ -89,6 +126,23 @@ foreach port $ports {
 # port figure that a macro delay enters, and then with none.
 if {$side eq "flat"} {
   write_ports derated_
+
+  # The figures as the model writer times them, without the arcs between
+  # two outputs of one cell, with the derates and then without them
+  set output_arcs [output_arcs]
+  foreach arc $output_arcs {
+    lassign $arc lib_cell from to cells
+    puts $figures "output_arc $lib_cell/$from/$to [llength $cells]"
+  }
+  set_output_arcs 1
+  write_ports output_arc_derated_
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+  write_ports output_arc_
+  unset_timing_derate
+  read_sdc $::env(VIEWS_SDC)
+  read_spef $spef
+  set_output_arcs 0
 
   # A bound that ignores clock latency ends at a register whose latency the
   # model's setup holds

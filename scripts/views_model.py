@@ -102,7 +102,10 @@ def finite(value):
 # beyond it. clock-latency: the constraints bound the port with
 # set_max_delay -ignore_clock_latency, and the model's setup holds the
 # capture register's clock latency, which the bound leaves out.
-CAUSES = ("clock-latency",)
+# output-arc: the model writer leaves out the arcs between two outputs of
+# one cell, and the flat session times the block without them as well; the
+# cause is the flat figure less that one.
+CAUSES = ("clock-latency", "output-arc")
 
 
 def read_exceptions(path):
@@ -142,6 +145,8 @@ class Corner:
         exception = exception_for(exceptions, port, kind)
         if exception and abs(difference) > limit:
             exception["used"] = True
+            if isinstance(explained, dict):
+                explained = explained.get(exception["cause"])
             if explained is None:
                 failed(f"{label}: model {model:.2f} ps, flat {flat:.2f} ps, difference {difference:+.2f} ps, "
                        f"listed for {exception['cause']}, which the flat timing does not show")
@@ -215,10 +220,16 @@ def compare_corner(corner, flat, model, ports, exceptions):
                         failed(f"{corner} {name}: {error.args[0]}")
                         continue
                     shift = flat_value - model_value if min_max == "max" else model_value - flat_value
-                    explained = flat.values.get((f"ignored_latency_{suffix}", name))
+                    # The flat margin less the margin timed without the arcs between outputs
+                    arcless = flat.values.get((f"output_arc_{prefix}{figure}_{suffix}", name))
+                    explained = {"clock-latency": flat.values.get((f"ignored_latency_{suffix}", name)),
+                                 "output-arc": None if arcless is None else
+                                 (arcless - flat_value if min_max == "max" else flat_value - arcless)}
                     result.record(kind, name, edge, margin, margin - shift, explained, exceptions)
                 else:
-                    result.record(kind, name, edge, model_value, flat_value, None, exceptions)
+                    arcless = flat.values.get((f"output_arc_{figure}_{suffix}", name))
+                    explained = {"output-arc": None if arcless is None else flat_value - arcless}
+                    result.record(kind, name, edge, model_value, flat_value, explained, exceptions)
 
     clocks = sorted({name for item, name in flat.values if item.startswith("latency_")})
     if "clk" not in clocks:
@@ -237,7 +248,7 @@ def compare_corner(corner, flat, model, ports, exceptions):
 
 
 # ---------------------------------------------------------------- summary
-def summary(layout, results, exceptions):
+def summary(layout, results, exceptions, output_arcs):
     lines = [f"Timing models of {layout} against the routed block", ""]
     lines.append("Largest difference, model less flat, in ps, with the bar of that figure (1% or 0.5 ps):")
     lines.append("")
@@ -268,6 +279,8 @@ def summary(layout, results, exceptions):
         reasons[exception["port"], exception["kind"]] = exception["reason"]
     for (port, kind), reason in reasons.items():
         lines += ["", f"{port} {kind}: {reason}"]
+    lines += ["", "Arcs between two outputs of one cell, which the model writer leaves out, with their cells:", ""]
+    lines += [f"{arc:<32}{int(count):>6}" for arc, count in sorted(output_arcs.items())] or ["none"]
     return "\n".join(lines) + "\n"
 
 
@@ -281,6 +294,7 @@ def compare(arguments):
     exceptions = read_exceptions(arguments.exceptions) if arguments.exceptions else []
 
     results = []
+    output_arcs = {}
     for corner in CORNERS:
         try:
             flat = Figures(arguments.flat / f"flat_{corner}.txt")
@@ -292,11 +306,12 @@ def compare(arguments):
             failed(f"{corner}: figures of corners {flat.header.get('corner')} and {model.header.get('corner')}")
             continue
         results.append(compare_corner(corner, flat, model, ports, exceptions))
+        output_arcs.update({name: value for (item, name), value in flat.values.items() if item == "output_arc"})
 
     for exception in exceptions:
         if not exception["used"]:
             failed(f"{exception['port']} {exception['kind']}: listed, but within the bar at every corner")
-    text = summary(arguments.layout, results, exceptions)
+    text = summary(arguments.layout, results, exceptions, output_arcs)
     if arguments.summary:
         arguments.summary.write_text(text)
     print(text, end="")
