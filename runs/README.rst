@@ -120,4 +120,6 @@ grade_1.rst               timing closure at 689 ps, paths by class and
                           memories, the layouts g1 to g4
 ir_1.rst                  IR drop at 689 ps and the register files' M7 pair
 release_4.rst             the clean sign-off of release 1.3 at both grades
+model_check_2.rst         the FF model's setup of m_res_tready traced to an
+                          arc that the model writer leaves out
 ========================  ===================================================
