@@ -355,12 +355,13 @@ release 1.3), so a path through an adder's carry and then its sum is timed in th
 adder's direct arcs alone, which are shorter. The flat session of the model check also times the
 block with those arcs disabled, and only ``m_res_tready`` moves: at FF its worst setup path runs
 through two adders into ``u_encap.credits[1]``, and the FF model's setup of the pin is 0.86 ps
-(rise) and 1.01 ps (fall) below the flat figure in the base, 0.85 and 1.01 ps in respin1. The
-model's worst path there is the next endpoint, a clock gate's enable in the output queue. At SS and
-TT another path into the credit logic is worse, and the models agree with the flat figures. A top
-that times ``m_res_tready`` from the FF model takes 1.01 ps more setup margin at that pin; the pin
-has about 190 ps of setup slack at FF. The check lists the pin for this cause and passes it only
-where the model equals the block timed without those arcs within the bar (run model_check_2).
+(rise) and 1.01 ps (fall) below the flat figure in the base, 0.85 and 1.01 ps in respin1 and in
+respin (run release_5). The model's worst path there is the next endpoint, a clock gate's enable in
+the output queue. At SS and TT another path into the credit logic is worse, and the models agree
+with the flat figures. A top that times ``m_res_tready`` from the FF model takes 1.01 ps more setup
+margin at that pin; the pin has about 190 ps of setup slack at FF. The check lists the pin for this
+cause and passes it only where the model equals the block timed without those arcs within the bar
+(run model_check_2).
 
 The models leave out the path exceptions that name an end point, which are the bounds of one core
 period between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc

@@ -52,6 +52,12 @@ respin_6      389a60f    sign-off [10]    +60.3       0       +4.0     0        
 respin_6      389a60f    sign-off [10]    +9.3        0       +4.0     0           0      respin1, 689 ps
 respin_6      389a60f    sign-off [10]    +60.3       0       +4.1     0           0      respin, 740 ps
 respin_6      389a60f    sign-off [10]    +9.3        0       +4.1     0           0      respin, 689 ps
+release_5     65bb6ea    release [11]     +61.0       0       +4.0     0           0      11,859 um2 cells
+release_5     65bb6ea    release [11]     +10.0       0       +4.0     0           0      689 ps
+release_5     65bb6ea    release [11]     +60.3       0       +4.0     0           0      respin1, 740 ps
+release_5     65bb6ea    release [11]     +9.3        0       +4.0     0           0      respin1, 689 ps
+release_5     65bb6ea    release [11]     +60.3       0       +4.1     0           0      respin, 740 ps
+release_5     65bb6ea    release [11]     +9.3        0       +4.1     0           0      respin, 689 ps
 ============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -74,10 +80,14 @@ runs/grade_1.rst, the last of which is the release 1.3 base. Hold buffers
 from the flow's final report.
 [10] Whole sign-off with --record at 740 ps and 689 ps on a clean build of
 389a60f, the runs of release 1.3 (runs/release_4.rst).
+[11] Whole sign-off with the release bars (``--release``) at 740 ps and
+689 ps on a clean build of 65bb6ea, whose layouts are byte-identical to those
+of [10], each run's record check comparing with runs/signoff.csv
+(runs/release_5.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst and the release records release_1.rst to release_4.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst, model_check_2.rst and the release records release_1.rst to release_5.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -122,4 +132,6 @@ ir_1.rst                  IR drop at 689 ps and the register files' M7 pair
 release_4.rst             the clean sign-off of release 1.3 at both grades
 model_check_2.rst         the FF model's setup of m_res_tready traced to an
                           arc that the model writer leaves out
+release_5.rst             the release runs of release 1.3, with the views
+                          of all three layouts
 ========================  ===================================================

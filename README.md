@@ -23,11 +23,12 @@ both grades, six configurations in all (`signoff/*.toml`).
 
 ## Targets and results
 
-The targets of the specification are listed below against the sign-off
-runs of a clean build of commit 389a60f by `make signoff`
-(runs/release_4.rst, runs/signoff_9.rst, runs/respin_6.rst), and the
-project's own checks on the same layouts. Where the respin revisions read
-the same as the base, the base's column holds for them.
+The targets of the specification are listed below against the release
+sign-off of a clean build of commit 65bb6ea by `make signoff`
+(runs/release_5.rst), whose figures equal those recorded on 389a60f
+(runs/release_4.rst, runs/signoff_9.rst, runs/respin_6.rst) with the same
+layouts, and the project's own checks on the same layouts. Where the respin
+revisions read the same as the base, the base's column holds for them.
 
 | Target | Specification | 1.35 GHz, base | 1.45 GHz, base | Respin revisions | Measured by |
 |---|---|---|---|---|---|
@@ -63,25 +64,33 @@ level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-Release 1.3 signs off the block at its two speed grades from one layout.
-A clean clone of commit 389a60f, with build/ linked to an empty folder, ran
-`make signoff SIGNOFF_FLAGS=--record`: synthesis, the base layout, both
+Release 1.3 signs off the block at its two speed grades from one layout,
+under the sign-off command's release bars. A clean clone of commit 65bb6ea,
+with build/ linked to an empty folder, ran plain `make signoff`, whose
+`SIGNOFF_FLAGS` default to `--release`: synthesis, the base layout, both
 respin revisions, the sign-off command on the six configurations two at a
 time, then the own checks of the three layouts and their hand-off views
-(runs/release_4.rst). The sign-off command gave SIGNOFF PASS for all six
-configurations, and recorded their figures in runs/signoff.csv, which this
-release commits. The own checks passed on all three layouts (floorplan,
-cells and SLVT share, clock insertion and skew at every corner, scan shift,
-the four-state reset check, hold at every input with and without drivers,
-and for each respin revision the layer XOR, the spare-cell map, the grant
-bench, the proofs of its spare gates and the equivalence with its patched
-RTL), but for the port check of the hand-off timing models, which failed on
-one figure, so `make signoff` ended with exit 2 (see Open). The release bars
-(`signoff run --release`) were not run on release 1.3.
+(runs/release_5.rst). It ended with exit 0 after 89.5 minutes. The sign-off
+command gave SIGNOFF PASS for all six configurations with `--release`, and
+each run's record check passed against the figures that runs/signoff.csv
+holds from runs/release_4.rst. The routed layouts are byte-identical to
+those of runs/release_4.rst. The own checks passed on all three layouts:
+floorplan, cells and SLVT share, clock insertion and skew at every corner,
+scan shift, the four-state reset check, hold at every input with and
+without drivers, for each respin revision the layer XOR, the spare-cell map,
+the grant bench, the proofs of its spare gates and the equivalence with its
+patched RTL, and for all three layouts the views' file checks, the timing
+models' port check and the grade check.
 
-**Release 1.3** is marked on commit e4d69bc (tag release-1.3), which adds
-the recorded figures and the run records to the inputs of 389a60f. Against
-release 1.2 it adds the 1.45 GHz grade and changes the layout for it:
+**Release 1.3** is marked by the tag release-1.3 on the commit that adds
+runs/release_5.rst, the records of that run, to 65bb6ea; it changes no
+input of the build. It was first marked on e4d69bc, which added the figures
+recorded by a clean build of 389a60f with `--record`. There `make signoff`
+ended with exit 2 on the timing models' port check, and the release bars
+were not run. 503e486 gave that check the cause traced in
+runs/model_check_2.rst (the model writer leaves out arcs between two
+outputs of one cell); the layouts of 389a60f and 65bb6ea are the same.
+Against release 1.2 it adds the 1.45 GHz grade and changes the layout for it:
 
 * The layout mode closes against 689 ps, so synthesis and every repair size
   for the faster grade. Release 1.2 read -23.3 ps at 689 ps (38 endpoints,
@@ -121,9 +130,11 @@ release 1.2 it adds the 1.45 GHz grade and changes the layout for it:
 | Insertion and skew at SS over flops and macro pins | 331 ps, 57 ps | 334 ps, 54 ps |
 | `head_first` in respin1, pipe 0 / pipe 1 | +39.3 / +92.7 ps at 740 ps | +179.7 / +166.2 ps at 740 ps, +128.7 / +115.2 ps at 689 ps |
 
-CI was not timed alone on a clean clone for this release, since the machine
-ran the release sign-off throughout. Its steps are those of release 1.2,
-whose run took 28.5 minutes alone, with the layout checks now judged at
+CI (`.ci/run`, which installs its packages and runs `make ci`) was timed
+alone on a clean clone of 65bb6ea with an empty HOME, after the release
+run on the same machine: `ci: 9 passed, 0 failed` in 13.7 minutes
+(`real 13m44s`). Release 1.2's run took 28.5 minutes alone on the machine
+of that time; the steps are the same, with the layout checks judged at
 689 ps.
 
 **Release 1.2** stays marked on commit 57da37d (tag release-1.2,
@@ -134,15 +145,6 @@ it.
 
 Open:
 
-* The timing models of the base and of respin1 fail the port check at FF on
-  the setup of `m_res_tready`: the model gives 0.86 ps (rise) and 1.01 ps
-  (fall) less setup than the flat block, against bars of 0.55 and 0.51 ps,
-  at a port with about 190 ps of slack at FF. SS and TT agree within the
-  bar. The cause was not traced (runs/release_4.rst).
-* `signoff run --release` was not run on the six configurations of release
-  1.3, and no clean `make signoff` has yet compared with the recorded
-  figures. The six whole runs of runs/release_4.rst carried --record.
-* CI was not timed alone on a clean clone for this release.
 * Hold buffers stand at one for 6.3 flops, short of the one for ten aimed
   at, and more than release 1.2's one for 8.7. 1,292 serve memory input pins
   at the memories' clock lead, which the 60 ps skew limit bounds, and most of
@@ -159,6 +161,14 @@ Open:
   (eco/README.rst).
 * The fakeram macros have abstract, typical-only views, so timing through
   them, power and IR drop are estimates, and LVS sees them as black boxes.
+* The hand-off timing model at FF asks 0.86 ps (rise) and 1.01 ps (fall)
+  less setup at `m_res_tready` than the routed block, because the model
+  writer leaves out the full adder's carry-to-sum arc on that port's worst
+  path, and has no option to keep it (runs/model_check_2.rst). The models
+  stay as written; the port check lists the figure for that cause and
+  requires the model equal to the block timed without such arcs, and
+  doc/integration.rst tells a top to take 1.01 ps more setup margin at the
+  port, which has about 190 ps of setup slack at FF.
 
 
 ## Layout of the repository
