@@ -59,6 +59,8 @@ global_route -start_incremental
 source [file join [file dirname [info script]] hold_cells.tcl]
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper
+source [file join [file dirname [info script]] hold_trim.tcl]
+trim_hold_chains
 
 foreach inst [$block getInsts] {
   if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -85,6 +87,9 @@ foreach inst [$block getInsts] {
       dict set touched $net 1
     }
   }
+}
+foreach net $::hold_trim_nets {
+  dict set touched $net 1
 }
 foreach net [dict keys $touched] {
   set wire [$net getWire]

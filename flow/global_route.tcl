@@ -24,6 +24,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source [file join [file dirname [info script]] hold_cells.tcl]
 
+# ---------------------------------------------------------------- hold trim
+# The repair on global routes is followed by the trim of its hold chains,
+# with the nets that the trim joins routed again.
+source [file join [file dirname [info script]] hold_trim.tcl]
+if {[info commands ::flow_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::flow_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::flow_repair_timing_helper {*}$args
+    if {"-setup" in $args} return
+    global_route -start_incremental
+    trim_hold_chains
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+}
+
 # ---------------------------------------------------------------- clock balance
 # The tree was balanced on placement estimates. A first global route gives
 # the clock wires their layers and vias, and the heads are balanced again
