@@ -14,10 +14,14 @@ set db    [ord::get_db]
 regsub {^TAPCELL} $::env(TAP_CELL_NAME) {} flavor
 set delay_master [$db findMaster BUFx2$flavor]
 # The band is just over half a delay cell's 23 ps at the slow corner, so a
-# head that gains or loses one lands inside it.
+# head that gains or loses one lands inside it. A cell ahead of a segment
+# driver delayed its heads by 21 to 29 ps on the release 1.4 placement, so a
+# segment whose heads are all early by more than margin takes one, and none
+# of them ends later than the band. With 30 ps, 101 of 124 segments took
+# none and their heads carried 2,231 cells of their own (runs/hold_2.rst).
 set cell_step 23.0
 set band      12.0
-set margin    30.0
+set margin    18.0
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # The clock cells are held against repair, so the hold is lifted while a
@@ -89,24 +93,32 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- memory heads
-# A memory is clocked memory_lead to memory_lead + memory_band before the
-# registers that capture its read data. Its inputs ask 50 ps of hold at
-# every corner, and its clock-to-data time is the longest launch in the read
-# cycle, while the paths into it have the decode cycle's margin. The lead is
-# bounded by the 60 ps skew limit over flops and memory clock pins. Capture
-# registers are found by a walk through the logic from the read-data pins.
-set memory_band 20.0
-set memory_lead 12.0
+# Each memory input asks 50 ps of hold at every corner, and a memory clocked
+# earlier needs fewer hold cells on its inputs. Leading a memory gives its
+# read cycle what it takes from the decode cycle that drives its address, so
+# it makes no time. Each memory is therefore clocked as early as these allow:
+#   skew    no earlier than memory_skew before the latest register clock pin,
+#           so that the skew over flops and memory clock pins stays in its
+#           limit once extracted
+#   input   no further ahead than leaves memory_reserve of setup slack on the
+#           paths into its pins, at the slow corner
+#   read    no later than memory_lead before the earliest register that
+#           captures its read data
+# The skew window is held by the latest register pins and the earliest
+# memory, not by a bound on every memory. memory_skew is read on the derated
+# late arrivals that the tree works with, and the routed-layout repair
+# (eco.tcl) makes any memory later that still stands too early once
+# extracted. Capture registers are found by a walk through the logic from the
+# read-data pins.
+set memory_lead    12.0
+set memory_reserve 10.0
+set memory_skew    50.0
 
-# No memory stands further than memory_skew before the latest register heads
-# may. A memory late against its capture registers keeps its delay cell where
-# taking it would break that, and its capture heads are not raised, since a
-# raised head adds to the skew that the memories' lead needs. The skew over
-# flops and memory clock pins on the extracted layout came out 5 to 9 ps
-# above this figure in the trials (runs/recovery_1.rst), and 14 ps above 48
-# once the repairs closed at 689 ps (62 ps, runs/grade_1.rst), so the bound
-# keeps 4 ps more than the 60 ps limit needs.
-set memory_skew 44.0
+# Delay cells bring a memory to within memory_fine_range below its window,
+# and the sizing of its head (memory fine balance) covers the rest. A memory
+# pin loads its head with 25 fF, and heads smaller than BUFx6f gave it a
+# slower edge than the limit, so sizing reaches about 5 ps.
+set memory_fine_range 5.0
 set capture_of {}
 foreach head [dict keys $segment_of] {
   if {![regexp {^clock_memory_} [$head getName]]} continue
@@ -155,21 +167,69 @@ foreach head [dict keys $segment_of] {
 }
 utl::report "Clock equalize: [dict size $capture_of] memories timed against their capture registers."
 
-proc memory_deficit {head arrivals} {
-  upvar capture_of capture_of memory_lead memory_lead
-  set earliest ""
-  foreach capture [dict get $capture_of $head] {
-    if {[dict exists $arrivals $capture]} {
-      set arrival [dict get $arrivals $capture]
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
+# Worst setup slack at the slow corner into the pins of a memory head's macros
+proc memory_input_slack {head} {
+  set pins {}
+  foreach load [[[clock_output $head] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    foreach iterm [[$load getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      if {![get_property $pin is_clock]} {
+        lappend pins $pin
       }
     }
   }
-  if {$earliest eq ""} {
+  set paths [find_timing_paths -to $pins -path_delay max -corner [lindex $::env(CORNERS) 0] -group_path_count 1]
+  if {[llength $paths] == 0} {
     return ""
   }
-  return [expr {$earliest - $memory_lead - [dict get $arrivals $head]}]
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Latest register clock pin, read on the heads within 20 ps of the latest
+proc latest_register_sink {arrivals} {
+  upvar capture_of capture_of
+  set registers {}
+  dict for {head arrival} $arrivals {
+    if {![dict exists $capture_of $head]} {
+      dict set registers $head $arrival
+    }
+  }
+  set top [tcl::mathfunc::max {*}[dict values $registers]]
+  set latest [list $top ""]
+  dict for {head arrival} $registers {
+    if {$arrival < $top - 20.0} continue
+    foreach iterm [[[clock_output $head] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set late [pin_arrival $iterm]
+      if {$late ne "" && $late > [lindex $latest 0]} {
+        set latest [list $late [$head getName]]
+      }
+    }
+  }
+  return $latest
+}
+
+# Earliest and latest arrival that a memory head may take
+proc memory_window {head arrivals floor} {
+  upvar capture_of capture_of memory_lead memory_lead memory_reserve memory_reserve
+  set arrival [dict get $arrivals $head]
+  set lower $floor
+  set slack [memory_input_slack $head]
+  if {$slack ne ""} {
+    set lower [expr {max($lower, $arrival - max(0.0, $slack - $memory_reserve))}]
+  }
+  set upper ""
+  foreach capture [dict get $capture_of $head] {
+    if {[dict exists $arrivals $capture]} {
+      set late [expr {[dict get $arrivals $capture] - $memory_lead}]
+      if {$upper eq "" || $late < $upper} {
+        set upper $late
+      }
+    }
+  }
+  return [list $lower [expr {$upper eq "" ? 1e9 : $upper}] $slack]
 }
 
 # ---------------------------------------------------------------- rounds
@@ -196,24 +256,26 @@ for {set round 1} {$round <= 10} {incr round} {
     $round $::clock_parasitics [lindex $values 0] [lindex $values end] $target $::clock_delays]
 
   set deficits {}
-  set memory_late 0.0
+  set latest [latest_register_sink $arrivals]
+  set floor [expr {[lindex $latest 0] - $memory_skew}]
+  set windows {}
+  set earliest_memory ""
   dict for {head arrival} $arrivals {
     set deficit [expr {$target - $arrival}]
     set kind register
     if {[dict exists $capture_of $head]} {
-      set memory [memory_deficit $head $arrivals]
-      if {$memory ne ""} {
-        set deficit $memory
-        set kind memory
-        set memory_late [expr {max($memory_late, -$deficit - $memory_lead)}]
-        if {$target + $band - $arrival > $memory_skew} {
-          set deficit [expr {$memory_band + 1.0}]
-        }
+      set window [memory_window $head $arrivals $floor]
+      dict set windows $head $window
+      set deficit [expr {[lindex $window 0] - $memory_fine_range - $arrival}]
+      set kind memory
+      if {$earliest_memory eq "" || $arrival < [lindex $earliest_memory 0]} {
+        set earliest_memory [list $arrival [$head getName]]
       }
     }
     dict lappend deficits [dict get $segment_of $head] [list $head $deficit $kind]
   }
-  utl::report [format "Clock equalize round %d: latest memory %.1f ps after its earliest capture register" $round $memory_late]
+  utl::report [format "Clock equalize round %d: latest register pin %.1f ps under %s, memory floor %.1f ps, earliest memory %.1f ps at %s" \
+    $round {*}$latest $floor {*}$earliest_memory]
   if {$routed} {
     global_route -start_incremental
   }
@@ -229,22 +291,20 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     foreach member $members {
       lassign $member head deficit kind
-      set early [expr {$kind eq "memory" ? $memory_band : $band}]
-      set late  [expr {$kind eq "memory" ? 0.0 : -$band}]
+      set early [expr {$kind eq "memory" ? 0.0 : $band}]
+      set late  [expr {$kind eq "memory" ? -$cell_step : -$band}]
+      set removed 0
       if {$deficit > $early} {
         add_delay [clock_input $head]
         dict set raised $head 1
         incr changed
       } elseif {$deficit < $late} {
         dict set raised $head 1
-        if {$kind eq "memory" && [dict get $arrivals $head] - $cell_step < $target + $band - $memory_skew} {
-          continue
-        }
         set removed [remove_delay [clock_input $head]]
         incr changed $removed
-        if {$kind eq "memory" && !$removed} {
-          lappend raise $head
-        }
+      }
+      if {$kind eq "memory" && !$removed && [dict get $arrivals $head] > [lindex [dict get $windows $head] 1]} {
+        lappend raise $head
       }
     }
   }
@@ -326,6 +386,91 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -end_incremental
   }
   utl::report "Clock fine balance round $round: [dict size $resized] heads resized, $kept kept"
+  if {$kept == 0} break
+}
+
+# ---------------------------------------------------------------- memory fine balance
+# Memory heads are sized along memory_ladder, from the slowest to the
+# fastest cell, until each stands within memory_fine_band above the lower
+# end of its window. A step that leaves a head further off, takes it below
+# its window or gives its pins a slower edge than the limit is taken back.
+set memory_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx8 BUFx6f BUFx10 BUFx12f}
+set memory_fine_band 3.0
+
+proc memory_distance {offset} {
+  upvar memory_fine_band memory_fine_band
+  return [expr {$offset < 0.0 ? -$offset : max(0.0, $offset - $memory_fine_band)}]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -$::clock_parasitics
+  set arrivals {}
+  dict for {head segment} $segment_of {
+    set arrival [head_arrival [[clock_output $head] getNet]]
+    if {$arrival ne ""} {
+      dict set arrivals $head $arrival
+    }
+  }
+  set latest [latest_register_sink $arrivals]
+  set floor [expr {[lindex $latest 0] - $memory_skew}]
+  set moves {}
+  set offsets {}
+  dict for {head window} $capture_of {
+    if {![dict exists $arrivals $head]} continue
+    set lower [lindex [memory_window $head $arrivals $floor] 0]
+    set offset [expr {[dict get $arrivals $head] - $lower}]
+    lappend offsets $offset
+    if {$offset < 0.0} {
+      set step -1
+    } elseif {$offset > $memory_fine_band} {
+      set step 1
+    } else {
+      continue
+    }
+    regexp {^([^_]+)(_.*)$} [[$head getMaster] getName] -> cell suffix
+    set index [lsearch $memory_ladder $cell]
+    if {$index < 0} {
+      set index [expr {[llength $memory_ladder] - 1}]
+    }
+    set index [expr {$index + $step}]
+    if {$index < 0 || $index >= [llength $memory_ladder]} continue
+    dict set moves $head [list $step $offset $lower [$head getMaster] [lindex $memory_ladder $index]$suffix]
+  }
+  set offsets [lsort -real $offsets]
+  utl::report [format "Memory fine balance round %d: floor %.1f ps under %s, memories %.1f to %.1f ps above their windows, %d to size" \
+    $round $floor [lindex $latest 1] [lindex $offsets 0] [lindex $offsets end] [dict size $moves]]
+  if {[dict size $moves] == 0} break
+  if {$routed} {
+    global_route -start_incremental
+  }
+  dict for {head move} $moves {
+    set held [$head isDoNotTouch]
+    $head setDoNotTouch 0
+    $head swapMaster [$db findMaster [lindex $move 4]]
+    $head setDoNotTouch $held
+  }
+  detailed_placement
+  estimate_parasitics -$::clock_parasitics
+  set kept 0
+  dict for {head move} $moves {
+    lassign $move step offset lower master
+    set net [[clock_output $head] getNet]
+    set arrival [head_arrival $net]
+    set worse [expr {$arrival eq "" || [memory_distance [expr {$arrival - $lower}]] >= [memory_distance $offset]}]
+    if {$worse || ($offset >= 0.0 && $arrival < $lower) || [head_slew $net] > $slew_limit} {
+      set held [$head isDoNotTouch]
+      $head setDoNotTouch 0
+      $head swapMaster $master
+      $head setDoNotTouch $held
+    } else {
+      incr kept
+    }
+  }
+  detailed_placement
+  if {$routed} {
+    global_route -end_incremental
+  }
+  utl::report "Memory fine balance round $round: [dict size $moves] heads resized, $kept kept"
   if {$kept == 0} break
 }
 estimate_parasitics -$::clock_parasitics
