@@ -329,9 +329,12 @@ numbered 10 to 13 after the nine of section 1. The reviewer's cases follow as R1
        its read cycle d and takes d from the decode cycle. The worst path at 740 ps is a decode path
        into a macro address (+27.7 ps, so -23.3 ps at 689 ps).
      - Medium
-     - The clock lead keeps its rule. The 51 ps is found in logic, cell flavour and size, and
-       wire.
-     - Read and address slack of every memory at 689 ps (runs/grade_1.rst),
+     - The clock lead makes no time, so the 51 ps is found in logic, cell flavour and size, and
+       wire. From release 1.4 the lead is set per memory for hold and skew: as early as the skew
+       over flops and memory pins allows, within the setup slack of the paths into the memory's
+       pins and at least 12 ps before its earliest capture register (specification, clock
+       structure).
+     - Read and address slack of every memory at 689 ps (runs/grade_1.rst, runs/hold_2.rst),
        scripts/clock_report.tcl at every corner
    * - 13
      - The block's share of ``m_res_tready`` shrinks from 345 to 294 ps. Its path into the output

@@ -480,12 +480,27 @@ twice the least spacing, 0.064 um, at the least width, 0.032 um. The wires from 
 buffers to the clock gates use the default rule. The clock wires are not widened, because the ASAP7
 width table for M6 and M7 steps from 0.032 um straight to 0.16 um. Clock gates stand at one depth
 under the ribs, each cloned for every cluster of up to 20 registers, and every clock head is brought
-within 12 ps of one latency by delay cells before timing repair. Each SRAM has a clock head of its
-own, hung from the rib above the segment nearest its clock pin, one segment buffer earlier than the
-register heads. It is balanced no later than the earliest register that captures its read data and
-at most 20 ps before it, which the read cycle gains and the address and write data pins, with the
-decode cycle's margin, give up. No memory is brought more than 44 ps before the latest register
-heads, so that the skew over flops and macro clock pins stays within its limit once extracted. Flops and clock buffers are LVT. ``pclk`` drives the APB side and
+within 12 ps of one latency by delay cells before timing repair. A rib segment whose heads are all
+early takes one delay cell ahead of its driver, in place of one for each head. Each SRAM has a clock
+head of its own, hung from the rib above the segment nearest its clock pin, one segment buffer
+earlier than the register heads. Every memory input asks 50 ps of hold, so each memory is clocked
+as early as the three bounds below allow, each applied per memory by the tree script.
+
+==========  ==================================================================================
+Bound       Rule
+==========  ==================================================================================
+Skew        No earlier than 50 ps before the latest register clock pin on global routes (late
+            arrivals with the derate). On the extracted layout any clock head whose pins stand
+            more than 53 ps before that pin (without the derate) is made weaker, so that the
+            skew over flops and macro clock pins stays within its limit
+Input       No further ahead than leaves 10 ps of setup slack on the paths into its pins
+Read        At least 12 ps before the earliest register that captures its read data
+==========  ==================================================================================
+
+The skew is held by the latest register pin and the earliest memory, not by one bound on every
+memory. The lead gives a macro's read cycle what it takes from the decode cycle that drives its
+address, so it makes no time, and the input bound keeps it within the decode cycle's slack.
+Flops and clock buffers are LVT. ``pclk`` drives the APB side and
 scan chain 15 at the south centre.
 
 The core insertion delay is budgeted as follows.

@@ -14,10 +14,18 @@ foreach library [split [string trim $::env(LIBS)]] {
   read_liberty $library
 }
 read_db $::env(ODB)
-read_spef $::env(SPEF)
+# SPEF names a parasitics file, or global_routing for the estimate on the
+# global routes that a saved stage holds.
+if {$::env(SPEF) ne "global_routing"} {
+  read_spef $::env(SPEF)
+}
 set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
+if {$::env(SPEF) eq "global_routing"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
 
 proc late_arrival {pin} {
   sta::redirect_string_begin
