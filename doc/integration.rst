@@ -112,15 +112,15 @@ The port budgets of section 4 count from the mean clock arrival at the block's r
 the ``clk`` pin. The parser and the packet editor must therefore be clocked at the time at which
 ``clk`` reaches the registers inside the block. The top delivers ``clk`` to the block's pin earlier
 than to the parser and the editor by the block's insertion delay. The figures to balance against
-are given below, from run signoff_7, the base's sign-off in the clean build of commit 86d1f85 for
-release 1.1. They are replaced when a later sign-off run is recorded.
+are given below, from run release_6, the base's sign-off at 740 ps in the recording build of
+release 1.4. They are replaced when a later sign-off run is recorded.
 
 =========================================================  ==========  ==========================
 Figure                                                     Value       Run
 =========================================================  ==========  ==========================
-Clock latency at SS                                        320 ps      signoff_7
-Clock skew                                                 30.5 ps     signoff_7
-Spread of the port registers about the mean arrival        11.3 ps     signoff_7
+Clock latency at SS                                        316 ps      release_6
+Clock skew                                                 34.5 ps     release_6
+Spread of the port registers about the mean arrival        13.6 ps     release_6
 =========================================================  ==========  ==========================
 
 Each timing model carries the insertion delay of its own corner as the clock tree path of ``clk``
@@ -161,10 +161,10 @@ without clock latency.
 
 Every input meets hold at SS, TT and FF, in the func and shift modes, both with these drivers and
 with none, against its minimum delay of 0 from the mean clock arrival and the 10 ps hold
-uncertainty (run input_hold_1). The layout repairs the registers that capture input ports without
-the drivers, so their hold does not rest on the driver's delay, and a top may drive any input with
-any cell. Without drivers, the closest input at FF is ``paddr[11]`` (+11.3 ps), and the request
-ports have +11.9 ps. The timing models give the same hold constraints within 0.01 ps
+uncertainty (``make check-input-hold`` in run release_6). The layout repairs the registers that
+capture input ports without the drivers, so their hold does not rest on the driver's delay, and a
+top may drive any input with any cell. Without drivers, the closest input at FF is ``scan_in[7]``
+(+8.2 ps), and the request ports have +10.8 ps. The timing models give the same hold constraints within 0.01 ps
 (``make views``).
 
 
@@ -358,10 +358,13 @@ through two adders into ``u_encap.credits[1]``, and the FF model's setup of the 
 (rise) and 1.01 ps (fall) below the flat figure in the base, 0.85 and 1.01 ps in respin1 and in
 respin (run release_5). The model's worst path there is the next endpoint, a clock gate's enable in
 the output queue. At SS and TT another path into the credit logic is worse, and the models agree
-with the flat figures. A top that times ``m_res_tready`` from the FF model takes 1.01 ps more setup
-margin at that pin; the pin has about 190 ps of setup slack at FF. The check lists the pin for this
-cause and passes it only where the model equals the block timed without those arcs within the bar
-(run model_check_2).
+with the flat figures. A top that times ``m_res_tready`` from the FF model of release 1.3 takes 1.01 ps more setup
+margin at that pin; the pin has about 190 ps of setup slack at FF (run model_check_2). On the
+layout of release 1.4 the pin's models agree with the flat block within the bar, and the check no
+longer lists it. There the SS and TT models give ``m_exc_tready`` a setup 0.74 and 0.58 ps away
+from the flat block's, beyond the check's 0.5 ps bar, for a cause not traced (run release_6). A top
+that times that pin from these models takes 0.74 ps more setup margin at it; its worst path keeps
+84 ps of setup slack at SS at 740 ps.
 
 The models leave out the path exceptions that name an end point, which are the bounds of one core
 period between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc

@@ -58,6 +58,11 @@ release_5     65bb6ea    release [11]     +60.3       0       +4.0     0        
 release_5     65bb6ea    release [11]     +9.3        0       +4.0     0           0      respin1, 689 ps
 release_5     65bb6ea    release [11]     +60.3       0       +4.1     0           0      respin, 740 ps
 release_5     65bb6ea    release [11]     +9.3        0       +4.1     0           0      respin, 689 ps
+h1            b0985ae    GDS [12]         +10.6       0       +5.3     0           0      2,034 hold buffers
+h2            b0985ae+   GDS [12]         +16.2       0       +4.2     0           0      1,449 hold buffers
+h3            b0985ae+   GDS [12]         +8.3        0       +4.6     0           0      1,625 hold buffers
+h4            55ecc25    GDS [12]         +8.1        0       +5.0     0           0      1,870 hold buffers
+h5            55ecc25+   GDS [12]         +10.4       0       +4.2     0           0      2,319 hold buffers
 ============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -84,6 +89,10 @@ from the flow's final report.
 689 ps on a clean build of 65bb6ea, whose layouts are byte-identical to those
 of [10], each run's record check comparing with runs/signoff.csv
 (runs/release_5.rst).
+
+[12] Layouts of runs/hold_2.rst from the release 1.3 placement, each with
+the flow of the commit named and the changes that the record lists; h4 is
+the release 1.4 base. Figures from the flow's final report at 689 ps.
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
@@ -134,4 +143,6 @@ model_check_2.rst         the FF model's setup of m_res_tready traced to an
                           arc that the model writer leaves out
 release_5.rst             the release runs of release 1.3, with the views
                           of all three layouts
+hold_2.rst                hold buffers and clock power of release 1.3 by
+                          cause, with the layouts h1 to h5
 ========================  ===================================================
