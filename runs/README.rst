@@ -63,6 +63,18 @@ h2            b0985ae+   GDS [12]         +16.2       0       +4.2     0        
 h3            b0985ae+   GDS [12]         +8.3        0       +4.6     0           0      1,625 hold buffers
 h4            55ecc25    GDS [12]         +8.1        0       +5.0     0           0      1,870 hold buffers
 h5            55ecc25+   GDS [12]         +10.4       0       +4.2     0           0      2,319 hold buffers
+release_6     9ba2853    record [13]      +70.1       0       +4.9     0           0      11,671 um2 cells
+release_6     9ba2853    record [13]      +19.1       0       +4.9     0           0      689 ps
+release_6     9ba2853    record [13]      +69.3       0       +4.9     0           0      respin1, 740 ps
+release_6     9ba2853    record [13]      +18.3       0       +4.9     0           0      respin1, 689 ps
+release_6     9ba2853    record [13]      +69.0       0       +4.9     0           0      respin, 740 ps
+release_6     9ba2853    record [13]      +18.0       0       +4.9     0           0      respin, 689 ps
+release_6     45f20ad    release [14]     +70.1       0       +4.9     0           0      11,671 um2 cells
+release_6     45f20ad    release [14]     +19.1       0       +4.9     0           0      689 ps
+release_6     45f20ad    release [14]     +69.3       0       +4.9     0           0      respin1, 740 ps
+release_6     45f20ad    release [14]     +18.3       0       +4.9     0           0      respin1, 689 ps
+release_6     45f20ad    release [14]     +69.0       0       +4.9     0           0      respin, 740 ps
+release_6     45f20ad    release [14]     +18.0       0       +4.9     0           0      respin, 689 ps
 ============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -94,9 +106,16 @@ of [10], each run's record check comparing with runs/signoff.csv
 the flow of the commit named and the changes that the record lists; h4 is
 the release 1.4 base. Figures from the flow's final report at 689 ps.
 
+[13] Whole sign-off with --record at 740 ps and 689 ps on the build of
+9ba2853's inputs, the runs of release 1.4 (runs/release_6.rst). The base is
+layout h4.
+[14] Whole sign-off with the release bars on a clean clone of 45f20ad,
+byte-identical layouts, each record check passing; the run's make signoff
+ended with exit 2 at the timing models' port check (runs/release_6.rst).
+
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst, model_check_2.rst and the release records release_1.rst to release_5.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst, model_check_2.rst, hold_2.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -145,4 +164,6 @@ release_5.rst             the release runs of release 1.3, with the views
                           of all three layouts
 hold_2.rst                hold buffers and clock power of release 1.3 by
                           cause, with the layouts h1 to h5
+release_6.rst             the recording and release runs of the release 1.4
+                          layout, with 1.3 beside it
 ========================  ===================================================
