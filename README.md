@@ -19,39 +19,39 @@ cells: `respin1` carries the merge grant limit alone, and `respin` the grant
 limit and the blackhole target type. Each of the three layouts signs off at
 both grades, six configurations in all (`signoff/*.toml`).
 
-![Routed layout of the release 1.3 base](doc/layout.png)
+![Routed layout of the release 1.4 base](doc/layout.png)
 
 ## Targets and results
 
 The targets of the specification are listed below against the release
-sign-off of a clean build of commit 65bb6ea by `make signoff`
-(runs/release_5.rst), whose figures equal those recorded on 389a60f
-(runs/release_4.rst, runs/signoff_9.rst, runs/respin_6.rst) with the same
-layouts, and the project's own checks on the same layouts. Where the respin
-revisions read the same as the base, the base's column holds for them.
+sign-off of a clean build of commit 45f20ad by `make signoff`
+(runs/release_6.rst), whose figures equal those recorded by the build of
+9ba2853's inputs (runs/signoff.csv, commit 45f20ad), and the project's own
+checks on the same layouts. Where the respin revisions read the same as the
+base, the base's column holds for them.
 
 | Target | Specification | 1.35 GHz, base | 1.45 GHz, base | Respin revisions | Measured by |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +61.0 ps | +10.0 ps | respin1 +60.3 / +9.3 ps, respin +60.3 / +9.3 ps (740 / 689 ps) | sign-off, slack |
-| Hold at SS, TT and FF | 10 ps uncertainty | +4.0 ps worst, at FF (the same at both grades) | +4.0 ps worst, at FF (the same at both grades) | +4.0 ps (respin1), +4.1 ps (respin) | sign-off, slack |
-| Hold at the inputs | minimum delay 0 from the mean clock arrival | +5.4 ps worst at FF without port drivers (scan_in[7]), +7.7 ps with them; every input, corner and mode | the same | passed in the same run | make check-input-hold |
-| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +226.7 / +222.6 ps (pipe 0 / pipe 1) | +175.7 / +171.6 ps | respin1 keeps +128.7 / +115.2 ps at 689 ps, respin +128.6 / +113.9 ps | scripts/respin_slack.tcl (runs/respin_6.rst) |
+| Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +70.1 ps | +19.1 ps | respin1 +69.3 / +18.3 ps, respin +69.0 / +18.0 ps (740 / 689 ps) | sign-off, slack |
+| Hold at SS, TT and FF | 10 ps uncertainty | +4.9 ps worst, at FF (the same at both grades) | +4.9 ps worst, at FF | +4.9 ps | sign-off, slack |
+| Hold at the inputs | minimum delay 0 from the mean clock arrival | +8.2 ps worst at FF without port drivers (scan_in[7]), +10.3 ps with them; every input, corner and mode | the same | respin1 +7.9 / +10.1 ps, respin +8.8 / +11.0 ps | make check-input-hold |
+| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +235.3 / +234.1 ps (pipe 0 / pipe 1) | +184.3 / +183.1 ps | respin1 keeps +138.7 / +135.7 ps at 689 ps, respin +140.1 / +135.6 ps | scripts/respin_slack.tcl (runs/release_6.rst) |
 | APB clock and scan shift | 100 MHz, asynchronous | met in func and shift | met | met | sign-off, slack |
-| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 14.6 ps of the mean arrival | met | met | sign-off, sdc and clocks |
-| Core insertion delay | at most 380 ps | 317 ps (sign-off), 334 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Core skew | at most 60 ps | 30.0 ps (sign-off), 54 ps at SS over flops and macro pins, 36 at FF | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.4% placed, 65.0% in the final layout | the same | unchanged (frozen) | scripts/check_floorplan.tcl, scripts/cell_report.tcl; sign-off, goals and frozen |
+| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 13.6 ps of the mean arrival | met | met | sign-off, sdc and clocks |
+| Core insertion delay | at most 380 ps | 316 ps (sign-off), 335 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Core skew | at most 60 ps | 34.5 ps (sign-off), 52 ps at SS over flops and macro pins, 38 at FF, 40 at TT | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.4% placed, 64.7% in the final layout | the same | unchanged (frozen) | scripts/check_floorplan.tcl, scripts/cell_report.tcl; sign-off, goals and frozen |
 | Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | the same | unchanged (frozen) | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | 13.3% | the same | the same | scripts/cell_report.tcl |
-| Power on the workload at TT | estimate | 226.0 mW | 242.3 mW | 226.0 / 242.3 mW | sign-off, power |
-| Static IR drop | 3% per rail | VDD 2.03%, VSS 2.11% | VDD 2.17%, VSS 2.27% | VDD 2.17%, VSS 2.27% at 689 ps, 2.02% and 2.12% at 740 ps | sign-off, ir |
+| SLVT share | at most 32% of cells | 10.6% | the same | the same | scripts/cell_report.tcl |
+| Power on the workload at TT | estimate | 224.2 mW | 240.4 mW | 224.2 / 240.4 mW | sign-off, power |
+| Static IR drop | 3% per rail | VDD 2.01%, VSS 2.00% | VDD 2.17%, VSS 2.16% | VDD 2.17%, VSS 2.16% at 689 ps, 2.01% and 2.01% at 740 ps | sign-off, ir |
 | Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | the same in cycles | the same | testbench |
 | Direct hit without contention | at most 40 cycles | 28 | 28 | 28 | testbench |
 | Four-pass request | within the 128 reorder entries | 103 cycles | 103 cycles | 103 cycles | testbench |
-| Size | about 78,000 cells, 25 macros | 56,097 synthesized, 69,841 placed, 25 macros | the same | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
+| Size | about 78,000 cells, 25 macros | 56,097 synthesized, 67,572 placed, 25 macros | the same | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
 | Scan | full scan, 16 chains, clock gating | 18,857 scan flops on 16 chains, shift simulated | the same | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | sign-off |
-| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | | respin1: 26 gates, XOR identical on 40 layers, 40 nets rerouted; respin: 26 and 10 gates, 63 nets rerouted | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
+| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | | respin1: 26 gates, XOR identical on 40 layers, 38 nets routed differently from the base; respin: 26 and 10 gates, 62 nets | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
 | Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | the same at 689 ps | 12 runs, the grant bench under the merge watch, the blackhole case in respin | sign-off, bench, coverage, mutants, gatesim; make respin |
 | Equivalence | routed netlist equal to the RTL | routed against synthesized proved by sign-off; RTL against synthesized by `make equivalence` (a CI step) | the same | the respins' three-job proof | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
 
@@ -64,80 +64,76 @@ level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-Release 1.3 signs off the block at its two speed grades from one layout,
-under the sign-off command's release bars. A clean clone of commit 65bb6ea,
-with build/ linked to an empty folder, ran plain `make signoff`, whose
-`SIGNOFF_FLAGS` default to `--release`: synthesis, the base layout, both
-respin revisions, the sign-off command on the six configurations two at a
-time, then the own checks of the three layouts and their hand-off views
-(runs/release_5.rst). It ended with exit 0 after 89.5 minutes. The sign-off
-command gave SIGNOFF PASS for all six configurations with `--release`, and
-each run's record check passed against the figures that runs/signoff.csv
-holds from runs/release_4.rst. The routed layouts are byte-identical to
-those of runs/release_4.rst. The own checks passed on all three layouts:
+The main branch holds the release 1.4 layout, which takes back the hold
+buffers and clock power that release 1.3 spent at the same outline, pins,
+macros, grid, RTL and constraints. The sign-off command signs it off at both
+speed grades for all six configurations: the build of 9ba2853's inputs
+that recorded its figures (committed in 45f20ad) and a clean clone of 45f20ad, with build/ linked
+to an empty folder, running plain `make signoff`, whose `SIGNOFF_FLAGS`
+default to `--release`, both gave SIGNOFF PASS for every configuration, and
+each release run's record check passed against runs/signoff.csv
+(runs/release_6.rst). Every own check of the three layouts passed but one:
 floorplan, cells and SLVT share, clock insertion and skew at every corner,
 scan shift, the four-state reset check, hold at every input with and
-without drivers, for each respin revision the layer XOR, the spare-cell map,
-the grant bench, the proofs of its spare gates and the equivalence with its
-patched RTL, and for all three layouts the views' file checks, the timing
-models' port check and the grade check.
+without drivers, for each respin revision the layer XOR, the spare-cell
+map, the grant bench, the proofs of its spare gates and the equivalence
+with its patched RTL, and the views' file checks and grade checks (the
+grade checks in the recording build). The timing
+models' port check fails on all three layouts: the SS and TT models give
+`m_exc_tready` a setup 0.74 and 0.58 ps away from the flat block's, against
+a bar of 0.5 ps, while every other input agrees within 0.05 ps. So the clean
+`make signoff` ended with exit 2 after 107.8 minutes, and **release 1.4 is
+not marked**.
 
-**Release 1.3** is marked by the tag release-1.3 on the commit that adds
-runs/release_5.rst, the records of that run, to 65bb6ea; it changes no
-input of the build. It was first marked on e4d69bc, which added the figures
-recorded by a clean build of 389a60f with `--record`. There `make signoff`
-ended with exit 2 on the timing models' port check, and the release bars
-were not run. 503e486 gave that check the cause traced in
-runs/model_check_2.rst (the model writer leaves out arcs between two
-outputs of one cell); the layouts of 389a60f and 65bb6ea are the same.
-Against release 1.2 it adds the 1.45 GHz grade and changes the layout for it:
+Against release 1.3 the layout keeps the outline, pins, macros, grid, RTL,
+constraints, scan chains and spares, and changes the clock tree and the hold
+repair (runs/hold_2.rst):
 
-* The layout mode closes against 689 ps, so synthesis and every repair size
-  for the faster grade. Release 1.2 read -23.3 ps at 689 ps (38 endpoints,
-  a trie decode path into a macro address with two hold buffers on it); the
-  new base reads +10.0 ps at 689 ps and +61.0 ps at 740 ps, with no stage
-  added and the memories' clock rule kept (runs/grade_1.rst). The SLVT share
-  rose from 7.5% to 13.3%.
-* The base keeps at least 140 ps through each merge's `head_first` at 689 ps
-  (+171.6 ps). The spare groups beside the merges are SLVT and centred on
-  the queue heads, and the respin takes its `head_first` cells from them by
-  their own hooks, so that respin1 keeps +128.7 and +115.2 ps at 689 ps where release
-  1.2 kept +39.3 ps at 740 ps (runs/respin_6.rst).
-* A pair of M7 straps over each register file takes the worst drop at 689 ps
-  from 2.99% to 2.17% (VDD) and from 2.83% to 2.27% (VSS), and to 2.03% and
-  2.11% at 740 ps (runs/ir_1.rst).
-* The tree keeps the memories within 44 ps of the latest register heads, in
-  place of 48, which brought the skew over flops and macro pins at SS from
-  62 ps to 54 ps and cost 635 hold buffers (runs/signoff_9.rst).
-* Each grade has its constraints files, and the views hold the SDC of each
-  grade and mode. `make views` writes the timing models again under the
-  1.45 GHz constraints and requires them equal to the committed ones, so one
-  set serves both grades (doc/integration.rst).
-* `make signoff` runs the six configurations two at a time on seven cores
-  each. Two whole runs on all cores left 1.3 GB of memory free, and one of
-  them was stopped by the out-of-memory killer.
+* Nearly all of release 1.3's hold buffers served memory inputs, on the
+  pins or behind one gate, and the repair set two cells where one would do
+  (a median of 33 ps of hold slack behind a chain against the 4 ps margin).
+  The repair on global routes and on the routed layout is now followed by a
+  trim that shortens each chain from its far end while its worst path keeps
+  the margin and 1 ps more at both corners.
+* Each memory is clocked as early as the skew over flops and memory pins
+  allows, within the setup slack of the paths into its pins and at least
+  12 ps before its earliest capture register, in place of one bound of
+  44 ps on every memory (specification, clock structure). On the extracted
+  layout any clock head standing more than 53 ps before the latest
+  register pin is made weaker before the last repair.
+* A rib segment takes a delay cell once all its heads are early by 18 ps,
+  in place of 30, so 83 cells ahead of segment drivers (24 before) replace
+  692 cells in front of single heads.
+* Drawing the registers toward their clock heads shortened the leaf wire by
+  14% but added 449 hold buffers and took the skew to 55.7 ps, so it was not
+  kept.
 
-| Figure | Release 1.2 | Release 1.3 |
+The figures of release 1.3 and of the release 1.4 layout, from their
+recorded sign-off runs at both grades and the own scripts on the same
+layouts, are set side by side below.
+
+| Figure | Release 1.3 | Release 1.4 layout |
 |---|---|---|
-| Placed cells | 67,922 | 69,841 |
-| Cell area | 11,697 um2 | 11,859 um2 |
-| SLVT share | 7.5% | 13.3% |
-| Hold buffers | 2,180 (one for 8.7 flops) | 2,998 (one for 6.3 flops) |
-| Setup at SS, 740 ps / 689 ps | +27.7 ps / -23.3 ps | +61.0 ps / +10.0 ps |
-| Hold at FF | +3.3 ps | +4.0 ps |
-| Power at TT on the workload, 740 ps / 689 ps | 225.0 / 241.3 mW | 226.0 / 242.3 mW |
-| IR drop, VDD / VSS at 689 ps | 2.99% / 2.83% | 2.17% / 2.27% |
-| Insertion and skew at SS over flops and macro pins | 331 ps, 57 ps | 334 ps, 54 ps |
-| `head_first` in respin1, pipe 0 / pipe 1 | +39.3 / +92.7 ps at 740 ps | +179.7 / +166.2 ps at 740 ps, +128.7 / +115.2 ps at 689 ps |
+| Placed cells | 69,841 | 67,572 |
+| Cell area | 11,859 um2 | 11,671 um2 |
+| SLVT share | 13.3% | 10.6% |
+| Hold buffers | 2,998 (one for 6.3 flops) | 1,870 (one for 10.1 flops) |
+| Of them at memory pins, other head, input ports | 1,292, 1,167, 485 | 707, 683, 449 |
+| Clock tree cells, of them balancing delay cells | 3,770, 2,231 | 3,137, 1,598 |
+| Clock network power, 740 ps / 689 ps | 17.9 / 19.2 mW | 16.7 / 17.9 mW |
+| Power at TT on the workload, 740 ps / 689 ps | 226.0 / 242.3 mW | 224.2 / 240.4 mW |
+| Setup at SS, 740 ps / 689 ps | +61.0 / +10.0 ps | +70.1 / +19.1 ps |
+| Hold at FF | +4.0 ps | +4.9 ps |
+| IR drop, VDD / VSS at 689 ps | 2.17% / 2.27% | 2.17% / 2.16% |
+| Insertion and skew at SS over flops and macro pins | 334 ps, 54.2 ps | 335 ps, 52.2 ps |
+| `head_first` at 689 ps, base / respin1, pipe 0 / pipe 1 | +175.7 / +171.6 ps, +128.7 / +115.2 ps | +184.3 / +183.1 ps, +138.7 / +135.7 ps |
 
 CI (`.ci/run`, which installs its packages and runs `make ci`) was timed
-alone on a clean clone of 65bb6ea with an empty HOME, after the release
-run on the same machine: `ci: 9 passed, 0 failed` in 13.7 minutes
-(`real 13m44s`). Release 1.2's run took 28.5 minutes alone on the machine
-of that time; the steps are the same, with the layout checks judged at
-689 ps.
+alone on a clean clone of b0de0e8 with an empty HOME, after the release
+run: `ci: 9 passed, 0 failed` in 14.3 minutes (858 s).
 
-**Release 1.2** stays marked on commit 57da37d (tag release-1.2,
+**Release 1.3** stays the current release, marked on commit 7347535 (tag
+release-1.3, runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
 runs/release_3.rst), **release 1.1** on 5c3bfc3 (tag release-1.1,
 runs/release_2.rst) and **release 1.0** on 8043810 (tag release-1.0,
 runs/release_1.rst). `make signoff` on any of these commits still rebuilds
@@ -145,15 +141,19 @@ it.
 
 Open:
 
-* Hold buffers stand at one for 6.3 flops, short of the one for ten aimed
-  at, and more than release 1.2's one for 8.7. 1,292 serve memory input pins
-  at the memories' clock lead, which the 60 ps skew limit bounds, and most of
-  the other chains sit behind a flop and one inverter that cannot meet the
-  flop's hold with the 10 ps uncertainty (runs/recovery_1.rst). 485 serve the
-  request ports, whose hold is met without a port driver
-  (runs/input_hold_1.rst). A tree change that delays only the memory heads
-  that set the skew, in place of the tighter bound, was not tried.
-* The leaf wiring of the clock was not shortened by placement.
+* The timing models of the release 1.4 layout give `m_exc_tready` a setup
+  0.74 ps (SS) and 0.58 ps (TT) away from the flat block's, beyond the port
+  check's 0.5 ps bar, on all three layouts. Its worst path runs from the
+  input buffer through five gates and a hold buffer into
+  `u_exc_out.valid` and keeps 84 ps of setup at SS at 740 ps; every other
+  input agrees within 0.05 ps. The cause is not traced, so `make signoff`
+  ends with exit 2 and release 1.4 is not marked.
+* The leaf wiring of the clock is not shortened by placement. The one way
+  tried (runs/hold_2.rst, h5) cost more hold buffers and skew than the
+  0.85 pF of leaf wire it saved.
+* A memory stands up to 18 ps later than its skew floor allows, since a
+  delay cell is 23 ps and the size of its head reaches about 5 ps before
+  the memory's clock pin sees a slower edge than the limit.
 * The grant bench reaches the queue full at the limit only with the APB
   clock at the core clock's period, since two table writes must enter
   eleven cycles apart. At the specified 100 MHz the throughput model finds
@@ -161,15 +161,6 @@ Open:
   (eco/README.rst).
 * The fakeram macros have abstract, typical-only views, so timing through
   them, power and IR drop are estimates, and LVS sees them as black boxes.
-* The hand-off timing model at FF asks 0.86 ps (rise) and 1.01 ps (fall)
-  less setup at `m_res_tready` than the routed block, because the model
-  writer leaves out the full adder's carry-to-sum arc on that port's worst
-  path, and has no option to keep it (runs/model_check_2.rst). The models
-  stay as written; the port check lists the figure for that cause and
-  requires the model equal to the block timed without such arcs, and
-  doc/integration.rst tells a top to take 1.01 ps more setup margin at the
-  port, which has about 190 ps of setup slack at FF.
-
 
 ## Layout of the repository
 
