@@ -328,6 +328,7 @@ module gelada_rru
   logic [31:0] cfg_write_data;
   logic        cfg_write;
   logic [3:0]  cfg_strobe;
+  logic        cfg_answered;
   logic        cfg_respond;
   logic [31:0] cfg_response_data;
   logic        cfg_response_error;
@@ -347,11 +348,13 @@ module gelada_rru
     .core_in_reset     (core_in_reset),
     .clk               (clk),
     .core_reset        (reset_cfg),
+    .reset_early       (core_reset),
     .request           (cfg_request),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),
     .access_strobe     (cfg_strobe),
+    .answered          (cfg_answered),
     .respond           (cfg_respond),
     .response_data     (cfg_response_data),
     .response_error    (cfg_response_error)
@@ -362,11 +365,13 @@ module gelada_rru
   ) u_cfg (
     .clk               (clk),
     .rst               (reset_cfg),
+    .reset_early       (core_reset),
     .request           (cfg_request),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),
     .access_strobe     (cfg_strobe),
+    .answered          (cfg_answered),
     .respond           (cfg_respond),
     .response_data     (cfg_response_data),
     .response_error    (cfg_response_error),

@@ -21,21 +21,36 @@ module rru_apb (
 );
 
   // ------------------------------------------------------------- states
-  logic       busy;
+  // An access ends only once the handshake is back to zero, so the next
+  // access raises the request in the cycle in which it begins. After a
+  // request taken back for a core reset, one cycle passes before the
+  // acknowledge is trusted low, because its synchronizer can lag the reset
+  // copy's by a cycle.
+  typedef enum logic [1:0] {
+    IDLE,
+    ASK,
+    SETTLE,
+    RELEASE
+  } state_t;
+
+  state_t     state;
   logic       ready;
   logic       failed;
+  logic       cut;
   logic [1:0] settle;
   logic       access;
-  logic       finish;
   logic       refuse;
+  logic       finish;
+  logic       error_out;
 
   // After a reset the request waits two cycles and for the acknowledge
   // to fall, because the acknowledge synchronizer holds an old value.
-  assign access = psel & penable & ~ready;
-  assign start  = access & ~busy & ~core_in_reset & ~acknowledged & settle[1];
-  assign refuse = access & core_in_reset;
-  assign finish = busy & acknowledged;
-  assign stop   = finish | (busy & core_in_reset);
+  assign access    = psel & penable & ~ready;
+  assign start     = access & (state == IDLE) & ~core_in_reset & ~acknowledged & settle[1];
+  assign refuse    = access & (state == IDLE) & core_in_reset;
+  assign stop      = (state == ASK) & (acknowledged | core_in_reset);
+  assign finish    = (state == RELEASE) & ~acknowledged;
+  assign error_out = cut | core_in_reset | error;
 
   always_ff @(posedge pclk) begin
     if (rst)
@@ -45,24 +60,36 @@ module rru_apb (
   end
 
   always_ff @(posedge pclk) begin
-    if (rst)
-      busy <= 1'b0;
-    else if (start)
-      busy <= 1'b1;
-    else if (stop)
-      busy <= 1'b0;
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:    state <= start ? ASK : IDLE;
+        ASK:     state <= ~stop ? ASK : acknowledged ? RELEASE : SETTLE;
+        SETTLE:  state <= RELEASE;
+        RELEASE: state <= finish ? IDLE : RELEASE;
+      endcase
+    end
+  end
+
+  // core reset seen during the access
+  always_ff @(posedge pclk) begin
+    if (rst | start)
+      cut <= 1'b0;
+    else if (state != IDLE && core_in_reset)
+      cut <= 1'b1;
   end
 
   // ------------------------------------------------------------ response
-  // A core in reset ends the access at once with an error, also one that
-  // was already waiting.
+  // The core holds its read data and error from the acknowledge's rise
+  // until it sees the next request, so they are taken after the fall.
   always_ff @(posedge pclk) begin
     if (rst) begin
       ready  <= 1'b0;
       failed <= 1'b0;
     end else begin
       ready  <= finish | refuse;
-      failed <= refuse | (finish & error);
+      failed <= refuse | (finish & error_out);
     end
   end
 

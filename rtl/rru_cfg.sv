@@ -8,12 +8,14 @@ module rru_cfg
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 reset_early,
 
   input  logic                 request,
   input  logic [15:0]          access_address,
   input  logic [31:0]          access_write_data,
   input  logic                 access_write,
   input  logic [3:0]           access_strobe,
+  input  logic                 answered,
   output logic                 respond,
   output logic [31:0]          response_data,
   output logic                 response_error,
@@ -38,17 +40,31 @@ module rru_cfg
   localparam logic [31:0] PARAM_VALUE = {8'd0, 4'd4, 4'd8, 8'd128, 4'd0, 4'(NUM_PIPES)};
 
   // ------------------------------------------------------ access states
-  // A core that leaves reset with the request already high answers it
-  // with an error, because the access may have been cut by the reset.
-  typedef enum logic [1:0] {
-    START,
+  typedef enum logic {
     IDLE,
-    BUSY,
-    DONE
+    BUSY
   } state_t;
 
   state_t state;
   logic   encap_kind;
+
+  // A request that the core can first see in reset or in the four cycles
+  // after it may have begun before the reset, or during it, so the core
+  // answers it with an error and does not perform it. The four cycles
+  // cover the request synchronizer and one cycle of metastability.
+  logic [2:0] recover;
+  logic       stale;
+  logic       live;
+
+  always_ff @(posedge clk) begin
+    if (reset_early)
+      recover <= 3'd4;
+    else if (recover != 3'd0)
+      recover <= recover - 3'd1;
+  end
+
+  assign stale = reset_early | (recover != 3'd0);
+  assign live  = request & ~reset_early;
 
   // ------------------------------------------------------------- decode
   logic [13:0] word;
@@ -93,6 +109,8 @@ module rru_cfg
 
   // ------------------------------------------------------------- access
   logic idle_access;
+  logic refuse;
+  logic new_access;
   logic do_read;
   logic do_write;
   logic write_wcmd;
@@ -101,17 +119,19 @@ module rru_cfg
   logic bad_access;
   logic busy_done;
 
-  assign idle_access = (state == IDLE) & request;
-  assign do_read     = idle_access & ~access_write & known;
-  assign do_write    = idle_access & access_write & writable & ~(is_wcmd & mem_merged > MEM_ENCAP);
+  assign idle_access = (state == IDLE) & live & ~answered;
+  assign refuse      = idle_access & stale;
+  assign new_access  = idle_access & ~stale;
+  assign do_read     = new_access & ~access_write & known;
+  assign do_write    = new_access & access_write & writable & ~(is_wcmd & mem_merged > MEM_ENCAP);
   assign write_wcmd  = do_write & is_wcmd;
   assign issue_token = write_wcmd & (mem_merged != MEM_ENCAP);
   assign issue_encap = write_wcmd & (mem_merged == MEM_ENCAP);
-  assign bad_access  = idle_access & ~do_read & ~do_write;
-  assign busy_done   = (state == BUSY) & request & (encap_kind ? encap_done : tok_valid);
+  assign bad_access  = new_access & ~do_read & ~do_write;
+  assign busy_done   = (state == BUSY) & live & (encap_kind ? encap_done : tok_valid);
 
-  assign respond        = ((state == START) & request) | (do_read | bad_access) | (do_write & ~write_wcmd) | busy_done;
-  assign response_error = (state == START) | bad_access;
+  assign respond        = refuse | do_read | bad_access | (do_write & ~write_wcmd) | busy_done;
+  assign response_error = refuse | bad_access;
 
   always_comb begin
     response_data = 32'd0;
@@ -133,13 +153,11 @@ module rru_cfg
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= START;
+      state <= IDLE;
     end else begin
       case (state)
-        START: state <= request ? DONE : IDLE;
-        IDLE:  state <= ~request ? IDLE : write_wcmd ? BUSY : DONE;
-        BUSY:  state <= ~request ? IDLE : busy_done ? DONE : BUSY;
-        DONE:  state <= request ? DONE : IDLE;
+        IDLE: state <= write_wcmd ? BUSY : IDLE;
+        BUSY: state <= (~live | busy_done) ? IDLE : BUSY;
       endcase
     end
   end
@@ -166,13 +184,14 @@ module rru_cfg
 
   // -------------------------------------------------------- table writes
   // A token waits until every recirculation queue has room for it. A
-  // fallen request abandons the write, which is then never made.
-  assign tok_valid    = (state == BUSY) & ~encap_kind & request & (&tok_room);
+  // fallen request or a core reset abandons the write, which is then
+  // never made.
+  assign tok_valid    = (state == BUSY) & ~encap_kind & live & (&tok_room);
   assign tok_mem      = wcmd[11:8];
   assign tok_addr     = wcmd[7:0];
   assign tok_data     = wdata;
   assign encap_start  = issue_encap;
-  assign encap_cancel = (state == BUSY) & encap_kind & ~request;
+  assign encap_cancel = (state == BUSY) & encap_kind & ~live;
 
   // ------------------------------------------------------------ counters
   logic                 request_event;

@@ -17,11 +17,13 @@ module rru_cfg_sync (
 
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        reset_early,
   output logic        request,
   output logic [15:0] access_address,
   output logic [31:0] access_write_data,
   output logic        access_write,
   output logic [3:0]  access_strobe,
+  output logic        answered,
   input  logic        respond,
   input  logic [31:0] response_data,
   input  logic        response_error
@@ -64,27 +66,41 @@ module rru_cfg_sync (
   );
 
   // ----------------------------------------------------------- clk side
-  // The response is held while the acknowledge is high, and the
-  // acknowledge falls after the request does.
   rru_sync2 u_request_sync (
     .clk (clk),
     .d   (request_pclk),
     .q   (request)
   );
 
+  // The acknowledge and the response take no core reset. They hold from
+  // the answer until the core sees the request fall, so that a reset
+  // cannot change them while pclk samples them.
   always_ff @(posedge clk) begin
-    if (core_reset)
-      acknowledge <= 1'b0;
-    else if (respond)
+    if (respond)
       acknowledge <= 1'b1;
     else if (~request)
       acknowledge <= 1'b0;
+  end
+
+  assign answered = acknowledge;
+
+  // A core reset while a handshake is open turns its answer into an error
+  // when the acknowledge falls.
+  logic cut;
+
+  always_ff @(posedge clk) begin
+    if (respond)
+      cut <= 1'b0;
+    else if (reset_early)
+      cut <= request | acknowledge;
   end
 
   always_ff @(posedge clk) begin
     if (respond) begin
       read_data <= response_data;
       error     <= response_error;
+    end else if (acknowledge & ~request) begin
+      error     <= error | cut | reset_early;
     end
   end
 

@@ -8,7 +8,7 @@ package rru_pkg;
   localparam int REORDER_N    = 128;
   localparam int TABLE_W      = 8;
   localparam int PTR_W        = 8;     // every table memory has 256 words
-  localparam int POS_W        = 8;     // key position 0 to 128
+  localparam int POS_W        = 8;     // key position 0 to 195, held once past 127
   localparam int PASS_LIMIT   = 4;
   localparam int TRIE_LEVELS  = 8;
   localparam int INGRESS_N    = 8;

@@ -145,7 +145,9 @@ module rru_trie_level #(
 
   assign stride_window = a_window << node.skip_len;
   assign stride_bits   = stride_window[67:64];
-  assign pos_next      = a_pos + {1'b0, node.skip_len} + {5'd0, node.stride};
+  // Past key bit 127 the window reads zeros at any position, so the
+  // position stops there and cannot wrap in its eight bits.
+  assign pos_next      = a_pos[7] ? a_pos : a_pos + {1'b0, node.skip_len} + {5'd0, node.stride};
 
   // Population counts are kept per child nibble and per prefix length. The
   // decode adds the part below the index within its group.
