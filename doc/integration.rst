@@ -277,10 +277,16 @@ each with the clock and the inputs ideal at the ports and the outputs at their l
 ================================  ==================================================================
 Figure                            Compared with, in the flat block
 ================================  ==================================================================
-Setup and hold of every input     the worst check over the registers the input reaches, rise and fall
+Setup of every input              the worst check over the registers the input reaches, rise and
+                                  fall, with every other data input at the side slew
+Hold of every input               the worst check over the registers the input reaches, rise and fall
 Early and late clock-to-output    the earliest and latest arrival at the output, rise and fall
 Clock tree paths of clk and pclk  the least and greatest clock latency over the clock's sinks
 ================================  ==================================================================
+
+The side slew is the top of the models' slew index, the largest ``max_transition`` of the model's
+clock pins (317.65 ps at SS). The model writer times each input's setup with the other data inputs
+at that slew and its hold with them at 0 ps, so the flat setup is timed likewise.
 
 A figure passes if the model is within 1% of the flat figure or 0.5 ps, whichever is larger. The
 check fails on any figure beyond this bar, on a port that either side lacks, on a figure that only
@@ -289,8 +295,9 @@ corner and figure, with its port, to build/views/work/REVISION/model_check/summa
 that differs by the model's method is listed by port in scripts/views_model_exceptions.txt with
 its cause and reason, and passes only if the difference less that cause is within the bar.
 ``make views-model-check-faults`` shows the check failing on an SS model whose hold of
-``s_req_tdata[34]`` is raised by 3 ps, on a TT model with a port renamed, and on an FF model whose
-setup of ``m_res_tready`` is lowered by 3 ps, which its listed cause does not explain.
+``s_req_tdata[34]`` is raised by 3 ps, on a TT model with a port renamed, on an SS model whose
+setup of ``rst_n`` is lowered by 3 ps, which its listed cause does not explain, on an SS model whose
+setup of ``m_exc_tready`` is lowered by 1 ps, and on flat timing without the side slew figures.
 
 Files
 -----
@@ -361,10 +368,16 @@ the output queue. At SS and TT another path into the credit logic is worse, and 
 with the flat figures. A top that times ``m_res_tready`` from the FF model of release 1.3 takes 1.01 ps more setup
 margin at that pin; the pin has about 190 ps of setup slack at FF (run model_check_2). On the
 layout of release 1.4 the pin's models agree with the flat block within the bar, and the check no
-longer lists it. There the SS and TT models give ``m_exc_tready`` a setup 0.74 and 0.58 ps away
-from the flat block's, beyond the check's 0.5 ps bar, for a cause not traced (run release_6). A top
-that times that pin from these models takes 0.74 ps more setup margin at it; its worst path keeps
-84 ps of setup slack at SS at 740 ps.
+longer lists it.
+
+Because the model writer holds the other data inputs at the side slew when it times an input's
+setup, an input whose worst path meets another input at a gate is timed with that input's slowest
+edge. In the base of release 1.4 only the setup of ``m_exc_tready`` moves so by more than 0.05 ps.
+``m_res_tready`` enters its worst path at the gate after its input buffer, and the
+models' setup of the pin is 0.73 ps (SS), 0.58 ps (TT) and 0.25 ps (FF) above that of the block
+with ideal inputs (run model_check_3). A top that drives ``m_res_tready`` with an ordinary slew may
+take that much setup margin back at ``m_exc_tready``. The model check's summary gives the largest
+such figure at each corner.
 
 The models leave out the path exceptions that name an end point, which are the bounds of one core
 period between ``clk`` and ``pclk``. No port of the models has arcs to both clocks, so no port arc

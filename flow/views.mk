@@ -84,13 +84,16 @@ views-check:
 	$(call views_check,$(VIEWS_DIR))
 
 # The flat sessions time the routed block with the views' parasitics, the
-# model sessions each model in a wrapper, all under VIEWS_SDC.
+# model sessions each model in a wrapper, all under VIEWS_SDC. The flat
+# session takes the slew at which the model writer holds the other inputs
+# from the corner's model.
 views-model-check:
 	@test -s $(VIEWS_SDC) || { echo "FAIL  views model: $(VIEWS_SDC) is missing, run make views"; exit 1; }
 	rm -rf $(VIEWS_MODEL_WORK)
 	mkdir -p $(VIEWS_MODEL_WORK)
 	for corner in $(VIEWS_CORNERS); do \
-	  $(call views_model_session,$$corner,flat,$(VIEWS_MODEL_WORK),$(VIEWS_DIR)) > /dev/null \
+	  slew=$$(python3 scripts/views_model.py slew --model $(VIEWS_DIR)/gelada_rru_$$corner.lib) || exit 1; \
+	  VIEWS_SIDE_SLEW=$$slew $(call views_model_session,$$corner,flat,$(VIEWS_MODEL_WORK),$(VIEWS_DIR)) > /dev/null \
 	    || { echo "FAIL  views model: the flat session at $$corner ended with an error"; exit 1; }; \
 	done
 	$(call views_model_wrappers,$(VIEWS_MODEL_WORK),$(VIEWS_DIR))
@@ -154,31 +157,37 @@ views-check-faults:
 	grep "^FAIL  views: missing or empty: gelada_rru_ff.spef" $(VIEWS_FAULTS)/missing.log
 
 # The model check must fail on the SS model with the hold of
-# s_req_tdata[34] raised by 3 ps, on the TT model with a port renamed, and
-# on the FF model with the setup of m_res_tready lowered by 3 ps, which its
-# listed cause does not explain. All are timed against the flat figures of
+# s_req_tdata[34] raised by 3 ps, on the TT model with a port renamed, on
+# the SS model with the setup of rst_n lowered by 3 ps, which its listed
+# cause does not explain, on the SS model with the setup of m_exc_tready
+# lowered by 1 ps, and on flat figures without the side slew. The setup
+# of m_exc_tready so lowered is within the bar of the block timed with
+# the other inputs ideal. All are timed against the flat figures of
 # views-model-check.
 VIEWS_MODEL_FAULTS = $(abspath $(VIEWS_WORK))/$(FLOW_VARIANT)/model_faults
 
 views-model-check-faults:
 	@test -s $(VIEWS_MODEL_WORK)/flat_ff.txt || { echo "FAIL  views model: no flat timing in $(VIEWS_MODEL_WORK), run make views-model-check"; exit 1; }
 	rm -rf $(VIEWS_MODEL_FAULTS)
-	for fault in arc port cause; do \
+	for fault in arc port cause side; do \
 	  mkdir -p $(VIEWS_MODEL_FAULTS)/$$fault/models; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    ln -s $(abspath $(VIEWS_DIR))/gelada_rru_$$corner.lib $(VIEWS_MODEL_FAULTS)/$$fault/models/; \
 	  done; \
 	done
 	rm $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib \
-	  $(VIEWS_MODEL_FAULTS)/cause/models/gelada_rru_ff.lib
+	  $(VIEWS_MODEL_FAULTS)/cause/models/gelada_rru_ss.lib $(VIEWS_MODEL_FAULTS)/side/models/gelada_rru_ss.lib
 	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ss.lib \
 	  --output $(VIEWS_MODEL_FAULTS)/arc/models/gelada_rru_ss.lib \
 	  --pin 's_req_tdata[34]' --timing-type hold_rising --table rise_constraint --shift 3
 	sed 's/pin("s_req_tvalid")/pin("s_req_tvalid_renamed")/' $(VIEWS_DIR)/gelada_rru_tt.lib \
 	  > $(VIEWS_MODEL_FAULTS)/port/models/gelada_rru_tt.lib
-	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ff.lib \
-	  --output $(VIEWS_MODEL_FAULTS)/cause/models/gelada_rru_ff.lib \
-	  --pin m_res_tready --timing-type setup_rising --table rise_constraint --shift -3
+	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ss.lib \
+	  --output $(VIEWS_MODEL_FAULTS)/cause/models/gelada_rru_ss.lib \
+	  --pin rst_n --timing-type setup_rising --table rise_constraint --shift -3
+	python3 scripts/views_model_fault.py --model $(VIEWS_DIR)/gelada_rru_ss.lib \
+	  --output $(VIEWS_MODEL_FAULTS)/side/models/gelada_rru_ss.lib \
+	  --pin m_exc_tready --timing-type setup_rising --table rise_constraint --shift -1
 	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/arc,$(VIEWS_MODEL_FAULTS)/arc/models)
 	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/port,$(VIEWS_MODEL_FAULTS)/port/models)
 	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/arc) > $(VIEWS_MODEL_FAULTS)/arc.log 2>&1
@@ -187,7 +196,19 @@ views-model-check-faults:
 	grep "^FAIL  views model: tt s_req_tvalid: not found in the model timing" $(VIEWS_MODEL_FAULTS)/port.log
 	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/cause,$(VIEWS_MODEL_FAULTS)/cause/models)
 	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/cause) > $(VIEWS_MODEL_FAULTS)/cause.log 2>&1
-	grep "^FAIL  views model: ff setup m_res_tready rise: model .* after the output-arc of" $(VIEWS_MODEL_FAULTS)/cause.log
+	grep "^FAIL  views model: ss setup rst_n rise: model .* after the clock-latency of" $(VIEWS_MODEL_FAULTS)/cause.log
+	$(call views_model_wrappers,$(VIEWS_MODEL_FAULTS)/side,$(VIEWS_MODEL_FAULTS)/side/models)
+	! $(call views_model_compare,$(VIEWS_MODEL_FAULTS)/side) > $(VIEWS_MODEL_FAULTS)/side.log 2>&1
+	grep "^FAIL  views model: ss setup m_exc_tready rise: model" $(VIEWS_MODEL_FAULTS)/side.log
+	mkdir -p $(VIEWS_MODEL_FAULTS)/unsided
+	for corner in $(VIEWS_CORNERS); do \
+	  grep -v '^side_slew' $(VIEWS_MODEL_WORK)/flat_$$corner.txt > $(VIEWS_MODEL_FAULTS)/unsided/flat_$$corner.txt || exit 1; \
+	done
+	! python3 scripts/views_model.py compare --layout $(FLOW_VARIANT) --def $(VIEWS_RESULTS)/6_final.def \
+	  --flat $(VIEWS_MODEL_FAULTS)/unsided --model $(VIEWS_MODEL_WORK) --exceptions $(VIEWS_MODEL_EXCEPTIONS) \
+	  > $(VIEWS_MODEL_FAULTS)/unsided.log 2>&1
+	grep "^FAIL  views model: ss m_exc_tready: flat_ss.txt: no side_slew_derated_required_max_rise of m_exc_tready" \
+	  $(VIEWS_MODEL_FAULTS)/unsided.log
 
 # ---------------------------------------------------------------- document
 # Pin and supply tables

@@ -119,13 +119,40 @@ foreach port $ports {
   puts $figures "port [get_full_name $port] [get_property $port direction]"
 }
 
+# Setup of each input with every other data input at the side slew, the
+# top of the model's slew index. The model writer times setup so, since a
+# table of one pin cannot follow the slew of another, and hold with the
+# other inputs at 0 ps. Where another input joins a gate of the worst
+# path, its slow edge sets the slew after that gate.
+proc write_side_slew {prefix} {
+  set inputs [lmap port $::ports {
+    if {[get_property $port direction] ne "input"} continue
+    set port
+  }]
+  set_input_transition $::side_slew $inputs
+  foreach port $inputs {
+    set_input_transition 0 $port
+    foreach edge {rise fall} {
+      puts $::figures "side_slew_${prefix}required_max_$edge [get_full_name $port] [get_property $port required_max_$edge]"
+    }
+    set_input_transition $::side_slew $port
+  }
+  set_input_transition 0 $inputs
+}
+
 # ---------------------------------------------------------------- flat
 # The models' setup and hold carry the derates, and their clock-to-output
 # and clock tree paths do not. The block is timed with the derates as the
 # constraints set them, then with the macros' derate alone, which shows any
 # port figure that a macro delay enters, and then with none.
 if {$side eq "flat"} {
+  set side_slew $::env(VIEWS_SIDE_SLEW)
+  if {![string is double -strict $side_slew] || $side_slew <= 0} {
+    error "VIEWS_SIDE_SLEW is '$side_slew', not a slew"
+  }
+  puts $figures "side_slew $side_slew"
   write_ports derated_
+  write_side_slew derated_
 
   # The figures as the model writer times them, without the arcs between
   # two outputs of one cell, with the derates and then without them
@@ -136,6 +163,7 @@ if {$side eq "flat"} {
   }
   set_output_arcs 1
   write_ports output_arc_derated_
+  write_side_slew output_arc_derated_
   set_timing_derate -early 1.0
   set_timing_derate -late  1.0
   write_ports output_arc_

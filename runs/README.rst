@@ -115,7 +115,7 @@ ended with exit 2 at the timing models' port check (runs/release_6.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst, model_check_2.rst, hold_2.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -166,4 +166,6 @@ hold_2.rst                hold buffers and clock power of release 1.3 by
                           cause, with the layouts h1 to h5
 release_6.rst             the recording and release runs of the release 1.4
                           layout, with 1.3 beside it
+model_check_3.rst         the models' setup of m_exc_tready traced to the
+                          slew at which the model writer holds other inputs
 ========================  ===================================================

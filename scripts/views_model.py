@@ -58,6 +58,22 @@ def write_wrapper(model, output):
                       + f"\n  gelada_rru u_block (\n    {connections});\nendmodule\n")
 
 
+# ---------------------------------------------------------------- side slew
+# The writer times each input's setup with every other data input at the
+# top of its slew index, which is the largest max_transition of the
+# model's clock pins.
+def side_slew(model):
+    library = read_liberty(model)
+    cells = [cell for cell in library.children("cell") if cell.args and cell.args[0] == "gelada_rru"]
+    if not cells:
+        raise ValueError(f"{model}: no cell gelada_rru")
+    limits = [float(pin.attributes["max_transition"]) for pin in cells[0].children("pin")
+              if pin.attributes.get("clock") == "true" and "max_transition" in pin.attributes]
+    if not limits:
+        raise ValueError(f"{model}: no clock pin with a max_transition")
+    return max(limits)
+
+
 # ---------------------------------------------------------------- figures
 class Figures:
     def __init__(self, path):
@@ -69,7 +85,7 @@ class Figures:
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] in ("side", "corner") and len(fields) == 2:
+            if fields[0] in ("side", "corner", "side_slew") and len(fields) == 2:
                 self.header[fields[0]] = fields[1]
             elif fields[0] == "port" and len(fields) == 3:
                 self.ports[fields[1]] = fields[2]
@@ -137,6 +153,8 @@ class Corner:
         self.count = {kind: 0 for kind in KINDS}
         self.listed = []
         self.macro = None
+        self.side = None
+        self.slew = None
 
     def record(self, kind, port, edge, model, flat, explained=None, exceptions=()):
         difference = model - flat
@@ -168,6 +186,9 @@ class Corner:
 
 def compare_corner(corner, flat, model, ports, exceptions):
     result = Corner(corner)
+    result.slew = flat.header.get("side_slew")
+    if result.slew is None:
+        failed(f"{corner}: no side slew in the flat timing")
     for name, direction in sorted(ports.items()):
         if name not in flat.ports or name not in model.ports:
             failed(f"{corner} {name}: not found in the {'flat' if name not in flat.ports else 'model'} timing")
@@ -182,10 +203,13 @@ def compare_corner(corner, flat, model, ports, exceptions):
                 else:
                     external, figure, prefix = "required", "arrival", ""
                     kind = "late" if min_max == "max" else "early"
+                # An input's setup against the block timed with the other inputs at the side slew
+                side = "side_slew_" if direction == "input" and min_max == "max" else ""
                 try:
                     flat_external = flat.get(f"{prefix}{external}_{suffix}", name)
                     model_external = model.get(f"{external}_{suffix}", name)
-                    flat_value = flat.get(f"{prefix}{figure}_{suffix}", name)
+                    flat_value = flat.get(f"{side}{prefix}{figure}_{suffix}", name)
+                    ideal_value = flat.get(f"{prefix}{figure}_{suffix}", name)
                     model_value = model.get(f"{figure}_{suffix}", name)
                     plain_value = flat.get(f"{figure}_{suffix}", name)
                     macro_value = flat.get(f"macro_{figure}_{suffix}", name)
@@ -199,6 +223,10 @@ def compare_corner(corner, flat, model, ports, exceptions):
                     continue
                 if not finite(flat_value):
                     continue
+                if side and finite(ideal_value):
+                    added = ideal_value - flat_value
+                    if result.side is None or abs(added) > abs(result.side[2]):
+                        result.side = (name, edge, added)
                 if finite(flat_external) and finite(model_external) \
                         and abs(flat_external - model_external) > BUDGET_MATCH:
                     failed(f"{corner} {name}: {external} {min_max} {edge} of the budget {model_external:.2f} ps "
@@ -221,7 +249,7 @@ def compare_corner(corner, flat, model, ports, exceptions):
                         continue
                     shift = flat_value - model_value if min_max == "max" else model_value - flat_value
                     # The flat margin less the margin timed without the arcs between outputs
-                    arcless = flat.values.get((f"output_arc_{prefix}{figure}_{suffix}", name))
+                    arcless = flat.values.get((f"{side}output_arc_{prefix}{figure}_{suffix}", name))
                     explained = {"clock-latency": flat.values.get((f"ignored_latency_{suffix}", name)),
                                  "output-arc": None if arcless is None else
                                  (arcless - flat_value if min_max == "max" else flat_value - arcless)}
@@ -267,6 +295,12 @@ def summary(layout, results, exceptions, output_arcs):
     for result in results:
         kind, port, shift = result.macro if result.macro else ("", "", 0.0)
         lines.append(f"{result.corner:<7}{shift:+.2f} ps" + (f", {kind} of {port}" if abs(shift) >= 0.005 else ""))
+    lines += ["", "Largest setup that the other inputs at the side slew add to an input, which the model holds "
+              "and the block with ideal inputs does not:", ""]
+    for result in results:
+        name, edge, added = result.side if result.side else ("", "", 0.0)
+        lines.append(f"{result.corner:<7}{added:+.2f} ps" + (f", {name} {edge}" if abs(added) >= 0.005 else "")
+                     + f" (side slew {result.slew} ps)")
     lines += ["", "Differences of the model's method, listed by port, model less flat in ps, and what remains "
               "beyond the cause:", ""]
     listed = [(result.corner, item) for result in results for item in result.listed]
@@ -452,6 +486,8 @@ def main():
     check.add_argument("--model", type=Path, required=True, help="folder of model_CORNER.txt")
     check.add_argument("--exceptions", type=Path)
     check.add_argument("--summary", type=Path)
+    slew = commands.add_parser("slew")
+    slew.add_argument("--model", type=Path, required=True)
     grades = commands.add_parser("same")
     grades.add_argument("--first", type=Path, required=True, help="folder of gelada_rru_CORNER.lib")
     grades.add_argument("--second", type=Path, required=True, help="folder of gelada_rru_CORNER.lib")
@@ -462,6 +498,14 @@ def main():
         same(arguments)
         if failures:
             print(f"FAIL  views grade: {len(failures)} of {len(arguments.corner)} corners differ")
+            sys.exit(1)
+        return
+
+    if arguments.command == "slew":
+        try:
+            print(side_slew(arguments.model))
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            failed(f"side slew: {error}")
             sys.exit(1)
         return
 
