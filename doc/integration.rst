@@ -88,8 +88,8 @@ Clocks
 Clocks and modes
 ----------------
 
-The block has two clocks, which are asynchronous to each other. Their periods in the two modes are
-given below.
+The block has two clocks, which are asynchronous to each other and may run at any ratio, each at or
+below its rated frequency. Their periods in the two modes are given below.
 
 =====  =====================  ==================  ==================  ==================
 Clock  Use                    func, 1.35 GHz      func, 1.45 GHz      shift
@@ -179,8 +179,11 @@ outcome of every reset in mid-traffic.
 2. The block has no asynchronous reset, so a reset takes effect only while its clock runs. Each
    reset must stay low for at least two cycles of its running clock.
 3. The core enters reset two ``clk`` edges after ``rst_n`` falls, and ``s_req_tready``,
-   ``m_res_tvalid`` and ``m_exc_tvalid`` fall at that edge. They can rise three ``clk`` edges after
-   ``rst_n`` rises. ``pready`` behaves alike on ``pclk`` for ``presetn``.
+   ``m_res_tvalid`` and ``m_exc_tvalid`` fall at that edge. ``s_req_tready`` rises again at the
+   fourth ``clk`` edge after ``rst_n`` rises, because its register loads 1 only at the edge after
+   the reset tree releases. The two valid outputs rise again only with the first output word after
+   the reset. ``pready`` falls alike on ``pclk`` for ``presetn``, and the APB side leaves reset
+   three ``pclk`` edges after ``presetn`` rises.
 4. A core reset discards every request in flight and keeps the table contents. Software repeats the
    table writes that ended with an error or shortly before the reset.
 5. The APB port is an APB4 slave. Every access crosses to ``clk`` and back, so ``pready`` stays low

@@ -178,8 +178,9 @@ transfers its output word, with the output always ready and no other traffic. It
 cycles for a request that ends in its first pass and at most 128 cycles for a four-pass request.
 
 With requests always offered and both outputs always ready, the block accepts at least 880 requests
-per 1,000 cycles when the passes average two. The two reference mixes are half one-pass and half
-three-pass requests, and two thirds one-pass and one third four-pass requests.
+per 1,000 cycles when the passes average two and the requests of a mix come in random order. The
+two reference mixes are half one-pass and half three-pass requests, and two thirds one-pass and one
+third four-pass requests.
 
 
 APB
@@ -201,6 +202,10 @@ like any other access and ends with the same ``prdata`` and ``pslverr``. The sam
 ``psel`` and ``penable`` stay high after ``pready``, and the next cycle then begins a new access
 with the values on the bus. ``paddr``, ``pwrite``, ``pwdata`` and ``pstrb`` must be stable from the
 first cycle of the access phase until ``pready`` is high.
+
+``pclk`` may stop between accesses, after the edge that ends one access and before the next one
+begins. The block then keeps its traffic, counters and tables as with ``pclk`` running, also across
+a core reset.
 
 Register map
 ------------
@@ -308,9 +313,10 @@ one cycle in the output. At the ports this gives the following outcomes.
   old entry, in request order. Where the boundary falls is free.
 
 Continuous traffic does not delay the write by more than the time the recorded request takes to
-retire. A stalled output delays it for as long as the stall holds that request. The version of a
-target's ``encap_index`` follows the token order above, independently of the version of the
-encapsulation entry.
+retire. With the output stalled, the four oldest words not yet transferred (the presented word and
+three in the output queue) have made the encapsulation read, and a write whose recorded request is
+one of them is made at once. The version of a target's ``encap_index`` follows the token order
+above, independently of the version of the encapsulation entry.
 
 Admissions and pass ends in one cycle
 -------------------------------------
@@ -341,8 +347,10 @@ Core reset alone
 
 ``rst_n`` must stay low for at least two ``clk`` cycles with ``clk`` running. The core enters reset
 two ``clk`` edges after ``rst_n`` falls, and ``s_req_tready``, ``m_res_tvalid`` and ``m_exc_tvalid``
-fall at that edge. They can rise again three ``clk`` edges after ``rst_n`` rises (two synchronizer
-stages and the reset tree). A core reset in mid-traffic has the outcomes below.
+fall at that edge. ``s_req_tready`` rises again at the fourth ``clk`` edge after ``rst_n`` rises,
+because its register loads 1 only at the edge after the reset tree releases (two synchronizer stages
+and the reset tree take three edges). ``m_res_tvalid`` and ``m_exc_tvalid`` rise again only with
+the first output word after the reset. A core reset in mid-traffic has the outcomes below.
 
 - Every request transferred before the reset whose output word has not been transferred is
   discarded and produces no word. A word being presented is withdrawn.

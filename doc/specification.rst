@@ -51,7 +51,8 @@ Clocks, resets and modes
 Clocks and modes
 ----------------
 
-The two clocks are asynchronous to each other. The modes are defined in the table below.
+The two clocks are asynchronous to each other and may run at any ratio, each at or below its rated
+frequency. The modes are defined in the table below.
 
 =======  ========  ======  =========  =======
 Mode     clk       pclk    test_mode  scan_en
@@ -163,13 +164,13 @@ transfers the request to the edge that transfers its output word, without conten
 ========================================  ======
 Step                                      Cycles
 ========================================  ======
-Ingress, admission, merge                 3
+Ingress, admission, merge                 2
 Root, eight trie levels, target           20
 Pass end and result write                 1
 Reorder head check and memory read        2
 Encapsulation read                        2
 Output register                           1
-Total                                     29
+Total                                     28
 ========================================  ======
 
 A recirculated pass adds 25 cycles: three back to the merge (two return stages and the queue), 21
@@ -668,12 +669,11 @@ assumes the 25-cycle loop of section 3.3, which the four-pass latency in simulat
 Latency and reorder depth
 -------------------------
 
-A direct hit takes 29 cycles by the count of section 3.3, which leaves 11 cycles against the
-specification's limit of 40. A four-pass request takes 29 + 3 x 25 = 104 cycles by the same count.
-The testbench measures one cycle less for each, 28 and 103 cycles (runs/release_1.rst), so the
-25-cycle loop holds. While a four-pass request waits to retire, the requests admitted behind it at
-one a cycle fill about 104 reorder entries, so the 128 entries cover it with 24 to spare and
-admission does not wait for the reorder buffer.
+A direct hit takes 28 cycles by the count of section 3.3, which leaves 12 cycles against the
+specification's limit of 40. A four-pass request takes 28 + 3 x 25 = 103 cycles by the same count.
+While a four-pass request waits to retire, the requests admitted behind it at one a cycle fill about
+103 reorder entries, so the 128 entries cover it with 25 to spare and admission does not wait for
+the reorder buffer.
 
 Trie level timing
 -----------------
@@ -789,7 +789,7 @@ Decode   uncertainty                                              25          25
 =======  =======================================================  ==========  ==========
 
 No pipeline stage is added. A stage on every trie level would add eight cycles to each pass, so a
-recirculation would take 33 cycles and a four-pass request 104 + 32 = 136 by the count of section
+recirculation would take 33 cycles and a four-pass request 103 + 32 = 135 by the count of section
 13.3, more than the 128 reorder entries. The 51 ps is found within each level's two cycles instead,
 by the flavour and size of the cells on the critical paths, the hop between macros and the
 placement of each level's decode logic. SLVT is 7.5% of the cells on release 1.2
