@@ -168,8 +168,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Configuration accesses cross between the unrelated clocks. The request enters clk through a two-stage synchronizer, and the
 # access fields are held stable from its rise. One core period bounds these paths, so the fields settle before the request is seen.
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The acknowledge and the core reset copy enter pclk through two-stage synchronizers, and the read data and error are held while
-# the acknowledge is high. The same bound of one core period applies.
+# The acknowledge and the core reset copy enter pclk through two-stage synchronizers. The read data and error are held in clk,
+# through a core reset too, from the acknowledge's rise until the next request, the error bit changing only at the acknowledge's
+# fall, and pclk takes them once it sees that fall. The same bound of one core period applies.
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -417,8 +417,8 @@ numbered 10 to 13 after the nine of section 1. The reviewer's cases follow as R1
      - The four-pass latency is given as 104 cycles in section 13.3 and 103 in the testbench, and
        the direct hit is not given beside it.
      - Low
-     - Section 13.3 gives 104 cycles once as the count (29 + 3 x 25) and 103 as measured by the
-       testbench, with a direct hit of 28. Both are within 40 cycles and 128 reorder entries.
+     - Section 13.3 counts the block's cycles, 28 for a direct hit and 28 + 3 x 25 = 103 for four
+       passes, as the testbench measures them. Both are within 40 cycles and 128 reorder entries.
      - Direct-hit and four-pass figures of the testbench (runs/release_1.rst)
 
 Cases that passed
@@ -462,16 +462,16 @@ The reviewer found the cases below consistent with the section.
        leakage too many
      - Pass, on the safe side
    * - A stage on every trie level
-     - 29 + 8 = 37 cycles for a direct hit, 104 + 32 = 136 for four passes, over 128
+     - 28 + 8 = 36 cycles for a direct hit, 103 + 32 = 135 for four passes, over 128
      - Rejected, as the section says
    * - One cycle more in the merge
-     - 30 cycles for a direct hit, 108 for four passes
+     - 29 cycles for a direct hit, 107 for four passes
      - Pass if the decision stays in one cycle
    * - One cycle more at the output ports
-     - 30 cycles for a direct hit, reorder depth unchanged
+     - 29 cycles for a direct hit, reorder depth unchanged
      - Pass with a two-entry slice
    * - Throughput at two passes
-     - One request a cycle from two pipes, 0.88 x 136 = 120 reorder entries
+     - One request a cycle from two pipes, 0.88 x 135 = 119 reorder entries
      - Pass
    * - Crossing maximum delay
      - One period, 689 ps

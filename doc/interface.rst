@@ -269,8 +269,11 @@ Case                                                        Effect
 Address outside the map                                     none
 Write to ID, PARAM or a counter                             none
 Write to WCMD with memory 11 to 15                          none, WCMD keeps its value
-Access begun while the APB side sees the core in reset      none
-Access cut by a core reset                                  may or may not have taken effect
+Access that begins while the core is in reset              none
+Access in progress when the core enters reset               only if the core performed it before
+                                                            entering reset
+Access that begins just after a core reset (see First       none
+transfer after a reset)
 ==========================================================  ==========================================
 
 
@@ -359,9 +362,12 @@ the first output word after the reset. A core reset in mid-traffic has the outco
   ``WCMD`` access of memories 0 to 9 that ended less than 21 ``clk`` cycles before the core entered
   reset may therefore not have been applied.
 - ``WDATA0`` to ``WDATA3`` and ``WCMD`` return to 0 and the counters clear.
-- An APB access in progress ends with ``pslverr`` and may or may not have taken effect. An
-  encapsulation write that had not been made is not made. An access that begins while the APB side
-  sees the core in reset ends at once with ``pslverr`` and no effect.
+- An APB access that begins while the core is in reset ends with ``pslverr`` and has no effect.
+  An access in progress when the core enters reset ends with ``pslverr`` and has taken effect only
+  if the core performed it before entering reset. No access is performed on the registers as reset,
+  and an encapsulation write that had not been made is not made. An access counts as in progress
+  until the core's acknowledge has fallen again, which is at most four ``pclk`` cycles before
+  ``pready``. While the APB side sees the core in reset, an access ends at once.
 
 Software repeats the table writes that ended with an error or shortly before the reset.
 
@@ -387,9 +393,11 @@ The first transfer after each reset has the outcomes below.
 
 - After a core reset, a request held on ``s_req`` from the first cycle after ``rst_n`` rises is
   transferred when ``s_req_tready`` rises and is processed normally.
-- After a core reset, an APB access that begins within four ``pclk`` cycles after ``rst_n`` rises may
-  end with ``pslverr`` and no effect, because the APB side's copy of the core reset lags. A later
-  access is performed normally.
+- After a core reset, an APB access that begins within three ``pclk`` cycles or three ``clk``
+  cycles after the core leaves reset, whichever is longer, may end with ``pslverr`` and no effect,
+  because the APB side's copy of the core reset lags and the core refuses a request that it first
+  sees in that time. A later access is performed normally. With ``pclk`` stopped, the ``pclk``
+  cycles count from its restart.
 - After a core reset shorter than a ``pclk`` period, the access that follows one cut by the reset is
   performed normally, even when it begins in the first ``pclk`` cycle after the cut access ended.
 - After an APB reset, an access that begins in the first ``pclk`` cycle after ``presetn`` rises is

@@ -91,26 +91,42 @@ APB crossing
 Every register lives in the core domain. Each APB access crosses through ``rru_cfg_sync`` in a
 four-phase handshake with qualified data, in the steps below.
 
-1. The pclk side holds the address, write data, write flag and strobes stable and raises ``req``.
+1. The pclk side holds the address, write data, write flag and strobes stable and raises ``req`` in
+   the cycle in which the access begins.
 2. The core sees ``req`` through its synchronizer, performs the access and raises ``ack`` together
    with the read data and an error bit.
-3. The pclk side sees ``ack`` through its synchronizer and ends the access (``pready`` high with
-   ``prdata`` and ``pslverr``). It then lowers ``req``.
+3. The pclk side sees ``ack`` through its synchronizer and lowers ``req``.
 4. The core lowers ``ack`` when it sees ``req`` low.
+5. The pclk side sees ``ack`` low, takes the read data and error, and ends the access (``pready``
+   high with ``prdata`` and ``pslverr``).
 
-``pready`` stays low until step 3, so an access has a variable number of wait states. The pclk side
-raises ``req`` for the next access only once it sees ``ack`` low. The special cases are:
+``pready`` stays low until step 5, so an access has a variable number of wait states. Because an
+access ends only once the handshake is back to zero, the next access never waits to raise ``req``.
+The acknowledge, read data and error take no core reset. They hold from the rise of ``ack`` until
+the core sees ``req`` low, and the read data until the next answer, so the pclk side can sample
+them after step 5's synchronizer. A core reset meets an access as follows.
 
-- While a synchronized copy of the core reset, seen in pclk, is asserted, an access ends at once
-  with ``pslverr`` and has no effect.
-- A core reset shorter than a pclk period can be missed by that copy. A core that leaves reset with
-  ``req`` high answers with an error acknowledge and does not perform the access.
+- The core performs nothing while it is in reset. A request that it can first see in reset or in
+  the four ``clk`` cycles after it, which covers the request synchronizer and one cycle of
+  metastability, is answered with an error and not performed. It may have begun before or during
+  the reset, when the registers held other values.
+- A core reset while the core's handshake is open (``req`` or ``ack`` high) sets the error bit when
+  ``ack`` falls, so an access that the core performed before the reset ends with ``pslverr``.
+- The pclk side keeps a two-flop copy of the core reset. While the copy is asserted, an access that
+  begins ends at once with ``pslverr``, and one in progress lowers ``req`` and ends with ``pslverr``
+  once ``ack`` is low. It waits one more cycle first, because the acknowledge synchronizer can lag
+  the copy's by a cycle.
 - The core abandons a waiting access (an encapsulation write, or a write token not yet issued) if
-  its synchronized ``req`` falls before it acknowledges.
+  its synchronized ``req`` falls or it enters reset before it acknowledges.
 - After an APB reset, ``req`` stays low for at least two pclk cycles and until the synchronized
   ``ack`` is low. This keeps the next access from taking an acknowledge meant for an abandoned one.
 
-An access cut by a core reset therefore ends with ``pslverr`` and may or may not have taken effect.
+An access that begins while the core is in reset therefore ends with ``pslverr`` and has no
+effect, and an access in progress when the core enters reset ends with ``pslverr`` and has taken
+effect only if the core performed it before entering reset, for a core reset of any length and
+either clock's phase. The access counts as in progress until ``ack`` has fallen. An access held by
+an APB reset (APB reset alone) is the exception: if a core reset begins and ends while it is
+held, the core performs it after the reset.
 
 
 Pipeline

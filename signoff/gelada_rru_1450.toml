@@ -60,7 +60,7 @@ reason = "The configuration request enters clk, and its acknowledge and a copy o
 scheme = "qualified"
 from   = ["u_cfg_sync.access_address*", "u_cfg_sync.access_write*", "u_cfg_sync.access_strobe*",
           "u_cfg_sync.read_data*", "u_cfg_sync.error*"]
-reason = "The access fields are held in pclk from the rise of the request, and the response is held in clk while the acknowledge is high."
+reason = "The access fields are held in pclk from the rise of the request. The response is held in clk, through a core reset too, from the rise of the acknowledge until the next request, except the error bit at the acknowledge's fall, and pclk takes it after it sees that fall."
 
 # ----------------------------------------------------------------------------
 # Structure
