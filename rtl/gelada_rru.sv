@@ -300,6 +300,7 @@ module gelada_rru
   // --------------------------------------------------------------- APB
   logic        apb_start;
   logic        apb_stop;
+  logic        apb_engaged;
   logic        apb_acknowledged;
   logic [31:0] apb_read_data;
   logic        apb_error;
@@ -316,6 +317,7 @@ module gelada_rru
     .prdata        (prdata),
     .start         (apb_start),
     .stop          (apb_stop),
+    .engaged       (apb_engaged),
     .acknowledged  (apb_acknowledged),
     .read_data     (apb_read_data),
     .error         (apb_error),
@@ -324,6 +326,8 @@ module gelada_rru
 
   // ------------------------------------------------------- configuration
   logic        cfg_request;
+  logic        cfg_selected;
+  logic        cfg_engaged_seen;
   logic [15:0] cfg_address;
   logic [31:0] cfg_write_data;
   logic        cfg_write;
@@ -336,8 +340,10 @@ module gelada_rru
   rru_cfg_sync u_cfg_sync (
     .pclk              (pclk),
     .apb_reset         (reset_apb),
+    .select            (psel),
     .start             (apb_start),
     .stop              (apb_stop),
+    .engaged           (apb_engaged),
     .address           (paddr),
     .write_data        (pwdata),
     .write             (pwrite),
@@ -350,6 +356,8 @@ module gelada_rru
     .core_reset        (reset_cfg),
     .reset_early       (core_reset),
     .request           (cfg_request),
+    .selected          (cfg_selected),
+    .engaged_seen      (cfg_engaged_seen),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),
@@ -367,6 +375,8 @@ module gelada_rru
     .rst               (reset_cfg),
     .reset_early       (core_reset),
     .request           (cfg_request),
+    .selected          (cfg_selected),
+    .engaged_seen      (cfg_engaged_seen),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),

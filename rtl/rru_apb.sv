@@ -14,6 +14,7 @@ module rru_apb (
 
   output logic        start,
   output logic        stop,
+  output logic        engaged,
   input  logic        acknowledged,
   input  logic [31:0] read_data,
   input  logic        error,
@@ -70,6 +71,15 @@ module rru_apb (
         RELEASE: state <= finish ? IDLE : RELEASE;
       endcase
     end
+  end
+
+  // Low only while the bus may hold an access that this side has not yet
+  // taken, so the core can tell a new access from the end of the last one.
+  always_ff @(posedge pclk) begin
+    if (rst)
+      engaged <= 1'b0;
+    else
+      engaged <= (state != IDLE) | start | refuse;
   end
 
   // core reset seen during the access

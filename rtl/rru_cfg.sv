@@ -11,6 +11,8 @@ module rru_cfg
   input  logic                 reset_early,
 
   input  logic                 request,
+  input  logic                 selected,
+  input  logic                 engaged_seen,
   input  logic [15:0]          access_address,
   input  logic [31:0]          access_write_data,
   input  logic                 access_write,
@@ -66,6 +68,27 @@ module rru_cfg
   assign stale = reset_early | (recover != 3'd0);
   assign live  = request & ~reset_early;
 
+  // An access on the bus that the APB side has not yet taken while the
+  // core is stale began before its reset ended, whenever its request
+  // comes. Its request is refused. The mark goes when psel falls, and when
+  // the APB side ends the access without a request because its own copy
+  // of the reset refused it.
+  logic pending;
+  logic engaged_last;
+
+  always_ff @(posedge clk) begin
+    engaged_last <= engaged_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (~selected)
+      pending <= 1'b0;
+    else if (stale & ~engaged_seen)
+      pending <= 1'b1;
+    else if (respond | (engaged_last & ~engaged_seen))
+      pending <= 1'b0;
+  end
+
   // ------------------------------------------------------------- decode
   logic [13:0] word;
   logic        is_id;
@@ -120,8 +143,8 @@ module rru_cfg
   logic busy_done;
 
   assign idle_access = (state == IDLE) & live & ~answered;
-  assign refuse      = idle_access & stale;
-  assign new_access  = idle_access & ~stale;
+  assign refuse      = idle_access & (stale | pending);
+  assign new_access  = idle_access & ~stale & ~pending;
   assign do_read     = new_access & ~access_write & known;
   assign do_write    = new_access & access_write & writable & ~(is_wcmd & mem_merged > MEM_ENCAP);
   assign write_wcmd  = do_write & is_wcmd;

@@ -4,8 +4,10 @@
 module rru_cfg_sync (
   input  logic        pclk,
   input  logic        apb_reset,
+  input  logic        select,
   input  logic        start,
   input  logic        stop,
+  input  logic        engaged,
   input  logic [15:0] address,
   input  logic [31:0] write_data,
   input  logic        write,
@@ -19,6 +21,8 @@ module rru_cfg_sync (
   input  logic        core_reset,
   input  logic        reset_early,
   output logic        request,
+  output logic        selected,
+  output logic        engaged_seen,
   output logic [15:0] access_address,
   output logic [31:0] access_write_data,
   output logic        access_write,
@@ -70,6 +74,20 @@ module rru_cfg_sync (
     .clk (clk),
     .d   (request_pclk),
     .q   (request)
+  );
+
+  // psel comes straight from its pin, so that a core reset shorter than a
+  // pclk period still sees an access that pclk has not yet sampled.
+  rru_sync2 u_select_sync (
+    .clk (clk),
+    .d   (select),
+    .q   (selected)
+  );
+
+  rru_sync2 u_engaged_sync (
+    .clk (clk),
+    .d   (engaged),
+    .q   (engaged_seen)
   );
 
   // The acknowledge and the response take no core reset. They hold from
