@@ -52,7 +52,8 @@
       "+test=apb_reset",
       "+test=short_core_reset",
       "+test=walk_pairs",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=depth_and_crossing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -372,8 +372,6 @@ def walk(memories, table_id, v6, dest):
             break
         ptr = (node.child_base + rank) & 0xFF
         pos = pos + skip + stride
-        if memories.strict and pos > KEY_BITS:
-            raise ModelError(f"level {level} node moves the key position to {pos}")
 
     return PassResult(best_valid, best, levels, stop)
 

@@ -193,6 +193,43 @@ class HandWalks(unittest.TestCase):
         internal = walk(memories, 9, True, 0b111 << 125)
         self.assertEqual((internal.best, internal.stop), (100, "no child"))
 
+    def test_key_position_past_the_key(self):
+        # levels start at 100, 164, 228 and 256 and read zeros past bit 127
+        memories = Memories()
+        memories.write(MEM_ROOT, 7, pack_root(RootHalf(valid=True, node_ptr=36, start_pos=100,
+                                                       default_valid=True, default_target=200),
+                                              RootHalf()))
+        memories.write(1, 36, Node(skip_len=64, stride=0, child_bitmap=1, child_base=66).pack())
+        memories.write(2, 66, Node(skip_len=64, stride=0, child_bitmap=1, child_base=67).pack())
+        memories.write(3, 67, Node(skip_len=28, stride=0, child_bitmap=1, child_base=65).pack())
+        memories.write(4, 65, Node(skip_len=8, stride=1, prefix_bitmap=1, result_base=216).pack())
+        outcome = walk(memories, 7, False, 0xFFFF_FFFF)
+        self.assertEqual((outcome.best_valid, outcome.best, outcome.stop), (True, 216, "no child"))
+        self.assertEqual(outcome.levels, [(1, 36), (2, 66), (3, 67), (4, 65)])
+
+        # table 8, IPv6: skips of 1, 64 and 64 from 127 also reach 256
+        memories.write(MEM_ROOT, 8, pack_root(RootHalf(), RootHalf(valid=True, node_ptr=37, start_pos=127,
+                                                                   default_valid=True, default_target=200)))
+        memories.write(1, 37, Node(skip_len=1, skip_bits=1 << 63, child_bitmap=1, child_base=68).pack())
+        memories.write(2, 68, Node(skip_len=64, child_bitmap=1, child_base=69).pack())
+        memories.write(3, 69, Node(skip_len=64, child_bitmap=1, child_base=70).pack())
+        memories.write(4, 70, Node(skip_len=8, stride=1, prefix_bitmap=1, result_base=218).pack())
+        for dest in (mask(128), 1):
+            self.assertEqual(walk(memories, 8, True, dest).best, 218)
+
+    def test_deepest_key_position(self):
+        # table 11: start 127 and seven nodes of skip 64 and stride 4 put level 8 at 603
+        memories = Memories()
+        memories.write(MEM_ROOT, 11, pack_root(RootHalf(), RootHalf(valid=True, node_ptr=71, start_pos=127,
+                                                                    default_valid=True, default_target=200)))
+        for level in range(1, 8):
+            memories.write(level, 71, Node(skip_len=64, stride=4, child_bitmap=1, child_base=71).pack())
+        memories.write(8, 71, Node(skip_len=64, stride=4, child_bitmap=1, child_base=219).pack())
+        hit = walk(memories, 11, True, mask(128) ^ 1)
+        self.assertEqual((hit.best_valid, hit.best, hit.stop, len(hit.levels)), (True, 219, "level 8 result", 8))
+        miss = walk(memories, 11, True, mask(128))
+        self.assertEqual((miss.best, miss.stop), (200, "skip mismatch"))
+
     def test_unwritten_word(self):
         with self.assertRaises(UnwrittenRead):
             walk(Memories(), 0, False, 0)

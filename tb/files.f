@@ -27,5 +27,6 @@ rtl/rru_cfg.sv
 rtl/rru_apb.sv
 rtl/gelada_rru.sv
 tb/gelada_rru_tb_pkg.sv
+tb/gelada_rru_tb_watch.sv
 tb/gelada_rru_tb_apb.sv
 tb/gelada_rru_tb.sv

@@ -2071,6 +2071,543 @@ module gelada_rru_tb;
     check_counters("after the walk pairs");
   endtask
 
+  // ------------------------------------------------------ trie depth
+  // Key bits past position 127 read as 0, and a level may start as far as
+  // position 603 (start_pos 127 and seven nodes of skip 64 and stride 4).
+  // Table 7 (IPv4) and table 8 (IPv6) reach their fourth level at position
+  // 256, and table 11 (IPv6) walks all eight levels to 603.
+  logic [256:0] last_word = '0;
+
+  always @(posedge clk) begin : last_word_probe
+    if (m_res_tvalid === 1'b1 && m_res_tready === 1'b1)
+      last_word = {STREAM_RES, m_res_tdata};
+    else if (m_exc_tvalid === 1'b1 && m_exc_tready === 1'b1)
+      last_word = {STREAM_EXC, 192'd0, m_exc_tdata};
+  end
+
+  task automatic depth_lookup(input logic [15:0]  handle,
+                              input logic         v6,
+                              input logic [7:0]   table_id,
+                              input logic [127:0] dest,
+                              input logic [63:0]  target,
+                              input logic [127:0] encap,
+                              inout string        outcomes);
+    logic [191:0] request;
+    target_t      entry;
+    entry   = target;
+    request = request_word(handle, v6, table_id, 32'hDEE9_0000 | 32'(handle), dest);
+    plan_add(request, direct_result(request, target, encap), -1);
+    run_to(plan_count, 2000, "deep trie lookup");
+    @(negedge clk);
+    outcomes = {outcomes, $sformatf("\n        table %0d dest %h: next hop %h, expected %h",
+                                    table_id, dest, last_word[RES_NHOP_LSB +: 40], entry.next_hop)};
+  endtask
+
+  task automatic run_trie_depth();
+    logic [127:0] encap;
+    logic [63:0]  target_default;
+    logic [63:0]  target_v4;
+    logic [63:0]  target_v6;
+    logic [63:0]  target_deep;
+    string        outcomes;
+
+    set_pclk(2.0);
+    encap          = encap_pattern(8'h05);
+    target_default = target_word(1'b1, TYPE_NEXT_HOP, 8'd0, 8'd5, 40'h00_0000_0DEF);
+    target_v4      = target_word(1'b1, TYPE_NEXT_HOP, 8'd0, 8'd5, 40'h00_0000_2106);
+    target_v6      = target_word(1'b1, TYPE_NEXT_HOP, 8'd0, 8'd5, 40'h00_0000_6106);
+    target_deep    = target_word(1'b1, TYPE_NEXT_HOP, 8'd0, 8'd5, 40'h00_0000_8603);
+    table_write(MEM_ENCAP,  8'd5,   encap);
+    table_write(MEM_TARGET, 8'd200, target_default);
+    table_write(MEM_TARGET, 8'd216, target_v4);
+    table_write(MEM_TARGET, 8'd218, target_v6);
+    table_write(MEM_TARGET, 8'd219, target_deep);
+
+    // table 7, IPv4: levels at 100, 164, 228 and 256
+    table_write(MEM_ROOT, 8'd7, root_word(root_half(1'b1, 8'd36, 7'd100, 1'b1, 8'd200),
+                                          root_half(1'b0, 8'd0, 7'd0, 1'b0, 8'd0)));
+    table_write(4'd1, 8'd36, trie_node(7'd64, 64'd0, 3'd0, 15'h0000, 8'd0,   16'h0001, 8'd66));
+    table_write(4'd2, 8'd66, trie_node(7'd64, 64'd0, 3'd0, 15'h0000, 8'd0,   16'h0001, 8'd67));
+    table_write(4'd3, 8'd67, trie_node(7'd28, 64'd0, 3'd0, 15'h0000, 8'd0,   16'h0001, 8'd65));
+    table_write(4'd4, 8'd65, trie_node(7'd8,  64'd0, 3'd1, 15'h0001, 8'd216, 16'h0000, 8'd0));
+
+    // table 8, IPv6: levels at 127, 128, 192 and 256
+    table_write(MEM_ROOT, 8'd8, root_word(root_half(1'b0, 8'd0, 7'd0, 1'b0, 8'd0),
+                                          root_half(1'b1, 8'd37, 7'd127, 1'b1, 8'd200)));
+    table_write(4'd1, 8'd37, trie_node(7'd1,  64'h8000_0000_0000_0000, 3'd0, 15'h0000, 8'd0, 16'h0001, 8'd68));
+    table_write(4'd2, 8'd68, trie_node(7'd64, 64'd0, 3'd0, 15'h0000, 8'd0,   16'h0001, 8'd69));
+    table_write(4'd3, 8'd69, trie_node(7'd64, 64'd0, 3'd0, 15'h0000, 8'd0,   16'h0001, 8'd70));
+    table_write(4'd4, 8'd70, trie_node(7'd8,  64'd0, 3'd1, 15'h0001, 8'd218, 16'h0000, 8'd0));
+
+    // table 11, IPv6: eight levels from 127, the last at 603
+    table_write(MEM_ROOT, 8'd11, root_word(root_half(1'b0, 8'd0, 7'd0, 1'b0, 8'd0),
+                                           root_half(1'b1, 8'd71, 7'd127, 1'b1, 8'd200)));
+    for (int level = 1; level <= 7; level++)
+      table_write(4'(level), 8'd71, trie_node(7'd64, 64'd0, 3'd4, 15'h0000, 8'd0, 16'h0001, 8'd71));
+    table_write(4'd8, 8'd71, trie_node(7'd64, 64'd0, 3'd4, 15'h0000, 8'd0, 16'h0001, 8'd219));
+    set_pclk(10.0);
+
+    // The second, fourth and sixth lookups read the same key bits whether or
+    // not a position wraps at 256.
+    outcomes = "";
+    depth_lookup(16'hD001, 1'b0, 8'd7,  {96'd0, 32'hFFFF_FFFF}, target_v4,      encap, outcomes);
+    depth_lookup(16'hD002, 1'b0, 8'd7,  {96'd0, 32'h0000_0000}, target_v4,      encap, outcomes);
+    depth_lookup(16'hD003, 1'b1, 8'd8,  ~128'd0,                target_v6,      encap, outcomes);
+    depth_lookup(16'hD004, 1'b1, 8'd8,  128'd1,                 target_v6,      encap, outcomes);
+    depth_lookup(16'hD005, 1'b1, 8'd11, ~128'd1,                target_deep,    encap, outcomes);
+    depth_lookup(16'hD006, 1'b1, 8'd11, ~128'd0,                target_default, encap, outcomes);
+    note({"deep trie lookups:", outcomes});
+    check_counters("after the deep trie lookups");
+  endtask
+
+  // ------------------------------------------------ core reset at any phase
+  // The core is in reset from the second rising clk edge after rst_n falls
+  // to the third after it rises.
+  real reset_enter_time  = 0.0;
+  real reset_leave_time  = 0.0;
+  real ack_rise_at_enter = -1.0;
+  real ack_fall_at_enter = -1.0;
+  int  watch_reported    = 0;
+  int  undecided         = 0;
+
+  always @(negedge clk) begin : response_watch_report
+    if (watch_faults != watch_reported) begin
+      watch_reported = watch_faults;
+      fail(watch_text);
+    end
+  end
+
+  function automatic bit near_clk_edge(input int time_ps);
+    int period_ps;
+    int phase;
+    period_ps = int'(2000.0 * clk_half);
+    phase     = (time_ps - period_ps / 2) % period_ps;
+    return phase < 20 || phase > period_ps - 20;
+  endfunction
+
+  // rst_n falls at fall_ns, moved by up to a few tens of picoseconds so that
+  // neither edge of the pulse meets a rising clk edge, where the testbench
+  // and the design could sample different values.
+  task automatic core_pulse_at(input real fall_ns, input real low_ns);
+    int fall_ps;
+    int low_ps;
+    fall_ps = int'(fall_ns * 1000.0);
+    low_ps  = int'(low_ns * 1000.0);
+    while (near_clk_edge(fall_ps) || near_clk_edge(fall_ps + low_ps))
+      fall_ps = fall_ps + 10;
+    resume_idx        = plan_count;
+    rebase_armed      = 1'b1;
+    wdata_known       = 1'b0;
+    core_resets       = core_resets + 1;
+    src_limit         = plan_count;
+    reset_enter_time  = 1.0e12;
+    reset_leave_time  = 1.0e12;
+    if (fall_ps * 1.0e-3 > $realtime)
+      #(fall_ps * 1.0e-3 - $realtime);
+    rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        reset_enter_time  = $realtime;
+        // the watch records a change at this edge on the falling edge after it
+        @(negedge clk);
+        #0.01;
+        ack_rise_at_enter = ack_rise_time;
+        ack_fall_at_enter = ack_fall_time;
+      end
+      begin
+        #(low_ps * 1.0e-3);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(posedge clk);
+    reset_leave_time = $realtime;
+  endtask
+
+  // Outcome of an access whose access phase began at begin_time, against the
+  // last core reset. The effect is 0 for none seen, 1 for the written value
+  // and 2 for a word that software never wrote. A write data register is
+  // cleared by the reset, so a written value seen after it was written after
+  // it.
+  function automatic string judge_access(input string what,
+                                         input real   begin_time,
+                                         input real   end_time,
+                                         input logic  done,
+                                         input logic  err,
+                                         input int    effect,
+                                         input bit    cleared);
+    bit after_ack;
+    string where;
+    where     = $sformatf("%s, access phase at %0.3f ns, core in reset %0.3f to %0.3f ns",
+                          what, begin_time, reset_enter_time, reset_leave_time);
+    after_ack = watch_present && ack_rise_at_enter >= begin_time && ack_fall_at_enter > ack_rise_at_enter;
+    checks    = checks + 1;
+    if (!done) begin
+      fail({where, ": access did not end"});
+      return "H";
+    end
+    if (effect == 2) begin
+      fail({where, ": a word that software never wrote was found"});
+      return "Z";
+    end
+    if (reset_enter_time > end_time) begin
+      if (err !== 1'b0 || effect != (cleared ? 0 : 1)) begin
+        fail($sformatf("%s: ended before the reset with pslverr %b and effect %0d", where, err, effect));
+        return "L";
+      end
+      return "-";
+    end
+    if (begin_time >= reset_leave_time) begin
+      note({where, ": began after the core left reset, not judged"});
+      return "+";
+    end
+    if (begin_time >= reset_enter_time) begin
+      if (err !== 1'b1) begin
+        fail({where, ": began during the core reset and ended without pslverr"});
+        return "K";
+      end
+      if (effect != 0) begin
+        fail({where, ": began during the core reset and took effect"});
+        return "W";
+      end
+      return "E";
+    end
+    if (cleared && effect != 0) begin
+      fail({where, ": performed after the core reset"});
+      return "W";
+    end
+    if (err === 1'b1)
+      return effect == 0 ? "E" : "e";
+    if (watch_present && !after_ack) begin
+      fail({where, ": cut by the core reset and ended without pslverr"});
+      return "K";
+    end
+    if (!cleared && effect != 1) begin
+      fail({where, ": ended without pslverr and without effect"});
+      return "N";
+    end
+    if (!watch_present) begin
+      undecided = undecided + 1;
+      return "u";
+    end
+    return "a";
+  endfunction
+
+  // ------------------------------------------------- APB reset cut
+  // Table 0x30 defaults to target 0x40, which reads encapsulation entry 8.
+  // Software writes target 0x40 with next hop 0x5000 in place of 0x4000, or
+  // entry 8 with a new pattern.
+  localparam logic [7:0] CUT_TABLE  = 8'h30;
+  localparam logic [7:0] CUT_TARGET = 8'h40;
+  localparam logic [7:0] CUT_ENCAP  = 8'd8;
+
+  function automatic logic [63:0] cut_target(input bit written);
+    return target_word(1'b1, TYPE_NEXT_HOP, 8'd0, CUT_ENCAP, written ? 40'h00_0000_5000 : 40'h00_0000_4000);
+  endfunction
+
+  function automatic logic [127:0] cut_encap(input bit written);
+    return written ? encap_pattern(8'hE8) : encap_pattern(8'h08);
+  endfunction
+
+  function automatic logic [127:0] cut_data(input logic [3:0] mem);
+    return (mem == MEM_TARGET) ? {64'd0, cut_target(1'b1)} : cut_encap(1'b1);
+  endfunction
+
+  function automatic logic [7:0] cut_addr(input logic [3:0] mem);
+    return (mem == MEM_TARGET) ? CUT_TARGET : CUT_ENCAP;
+  endfunction
+
+  task automatic cut_tables_setup();
+    table_write(MEM_ENCAP, CUT_ENCAP, cut_encap(1'b0));
+    table_write(MEM_TARGET, CUT_TARGET, cut_target(1'b0));
+    table_write(MEM_ROOT, CUT_TABLE, root_word(root_half(1'b0, 8'd0, 7'd0, 1'b1, CUT_TARGET),
+                                               root_half(1'b0, 8'd0, 7'd0, 1'b1, CUT_TARGET)));
+  endtask
+
+  // a lookup through the entry: 0 as before, 1 as written, 2 anything else
+  task automatic cut_lookup(input logic [3:0] mem, output int effect);
+    logic [191:0] request;
+    logic [256:0] unchanged;
+    logic [256:0] written;
+    request   = own_request(16'hC000 | 16'(plan_count), plan_count[0], CUT_TABLE);
+    unchanged = direct_result(request, cut_target(1'b0), cut_encap(1'b0));
+    written   = (mem == MEM_TARGET) ? direct_result(request, cut_target(1'b1), cut_encap(1'b0))
+                                    : direct_result(request, cut_target(1'b0), cut_encap(1'b1));
+    plan_add_either(request, unchanged, written, 0, 1'b0);
+    run_to(plan_count, 2000, "lookup after a core reset");
+    @(negedge clk);
+    effect = (last_word === unchanged) ? 0 : (last_word === written) ? 1 : 2;
+    if (effect != 0)
+      table_write(mem, cut_addr(mem), (mem == MEM_TARGET) ? {64'd0, cut_target(1'b0)} : cut_encap(1'b0));
+  endtask
+
+  // write data, then the table write command back to back with no setup
+  // phase, and rst_n falling offset_ns into its access phase
+  task automatic cut_trial(input logic [3:0] mem, input real offset_ns, input real low_ns,
+                           inout string outcomes);
+    logic [127:0] data;
+    logic [31:0]  rdata;
+    logic         err;
+    logic         done;
+    int           words;
+    int           effect;
+    real          begin_time;
+    real          end_time;
+    data  = cut_data(mem);
+    words = (mem == MEM_TARGET) ? 2 : 4;
+    u_apb.idle(1);
+    for (int w = 0; w < words - 1; w++)
+      reg_write(REG_WDATA0 + 16'(4 * w), data[32 * w +: 32]);
+    apb_access(1'b1, REG_WDATA0 + 16'(4 * (words - 1)), data[32 * (words - 1) +: 32], 4'hF,
+               rdata, err, done, 1'b1, 1'b1);
+    checks = checks + 1;
+    if (!done || err !== 1'b0)
+      fail("write data ahead of a cut table write command failed");
+    begin_time = $realtime;
+    end_time   = 0.0;
+    fork
+      begin
+        apb_access(1'b1, REG_WCMD, {20'd0, mem, cut_addr(mem)}, 4'hF, rdata, err, done, 1'b0);
+        end_time = $realtime;
+      end
+      core_pulse_at(begin_time + offset_ns, low_ns);
+    join
+    wait_core_reset_done();
+    cut_lookup(mem, effect);
+    outcomes = {outcomes, judge_access($sformatf("WCMD of memory %0d, rst_n low %0.2f ns from %0.2f ns into it",
+                                                 mem, low_ns, offset_ns),
+                                       begin_time, end_time, done, err, effect, 1'b0)};
+  endtask
+
+  // A write whose access phase begins delay_ns after rst_n falls: WDATA2
+  // (kind 0), or a table write command of memory 9 (kind 1) or 10 (kind 2).
+  task automatic within_trial(input int kind, input real delay_ns, input real low_ns,
+                              inout string outcomes);
+    logic [127:0] data;
+    logic [3:0]   mem;
+    logic [31:0]  value;
+    logic [31:0]  rdata;
+    logic         err;
+    logic         done;
+    int           lead;
+    int           effect;
+    real          begin_time;
+    real          end_time;
+    string        what;
+    mem   = (kind == 1) ? MEM_TARGET : MEM_ENCAP;
+    data  = cut_data(mem);
+    value = 32'h2A2A_0000 | 32'(core_resets);
+    if (kind != 0)
+      for (int w = 0; w < ((kind == 1) ? 2 : 4); w++)
+        reg_write(REG_WDATA0 + 16'(4 * w), data[32 * w +: 32]);
+    u_apb.idle(1);
+    lead       = int'(delay_ns / (2.0 * pclk_half) - 0.5) + 1;
+    begin_time = $realtime + (lead + 1) * 2.0 * pclk_half;
+    end_time   = 0.0;
+    fork
+      begin
+        u_apb.idle(lead);
+        if (kind == 0)
+          apb_access(1'b1, REG_WDATA0 + 16'd8, value, 4'hF, rdata, err, done);
+        else
+          apb_access(1'b1, REG_WCMD, {20'd0, mem, cut_addr(mem)}, 4'hF, rdata, err, done);
+        end_time = $realtime;
+      end
+      core_pulse_at(begin_time - delay_ns, low_ns);
+    join
+    wait_core_reset_done();
+    if (kind == 0) begin
+      reg_read(REG_WDATA0 + 16'd8, rdata);
+      effect = (rdata === 32'd0) ? 0 : (rdata === value) ? 1 : 2;
+      what   = "WDATA2 write";
+    end else begin
+      cut_lookup(mem, effect);
+      what   = $sformatf("WCMD of memory %0d", mem);
+    end
+    outcomes = {outcomes, judge_access($sformatf("%s beginning %0.2f ns after rst_n fell for %0.2f ns",
+                                                 what, delay_ns, low_ns),
+                                       begin_time, end_time, done, err, effect, kind == 0)};
+  endtask
+
+  task automatic run_apb_reset_cut();
+    string outcomes;
+    string kind_name [3];
+    real   low_ns;
+    set_pclk(2.0);
+    cut_tables_setup();
+    set_pclk(10.0);
+    watchdog_cycles = cycle + 1_200_000;
+    undecided       = 0;
+    kind_name       = '{"WDATA2", "WCMD 9", "WCMD 10"};
+    note("outcomes: E pslverr and no effect, e pslverr and written, a no pslverr after the acknowledge fell, u no pslverr without the response watch, - reset after the access; faults: K no pslverr, W took effect, Z word never written, N no effect, L error before the reset, H access not ended");
+
+    // a reset shorter than a pclk period just after the command's access phase began
+    for (int m = 0; m < 2; m++) begin
+      outcomes = "";
+      cut_trial(m == 0 ? MEM_TARGET : MEM_ENCAP, 0.45, 2.5, outcomes);
+      note($sformatf("WCMD of memory %0d, rst_n low 2.5 ns from 0.45 ns into it: %s", m == 0 ? 9 : 10, outcomes));
+    end
+
+    // a reset of one pclk period with the access phase beginning 1.6 ns into it
+    for (int kind = 0; kind < 3; kind++) begin
+      outcomes = "";
+      within_trial(kind, 1.6, 10.4, outcomes);
+      note($sformatf("%s beginning 1.6 ns after rst_n fell for 10.4 ns: %s", kind_name[kind], outcomes));
+    end
+
+    // resets of two to six clk cycles across the first two pclk cycles of the command
+    for (int m = 0; m < 2; m++) begin
+      for (int length = 2; length <= 6; length++) begin
+        outcomes = "";
+        for (int step = 0; step < 34; step++)
+          cut_trial(m == 0 ? MEM_TARGET : MEM_ENCAP, 0.05 + 0.6 * step, length * 2.0 * clk_half, outcomes);
+        note($sformatf("WCMD of memory %0d, rst_n low %0d cycles from 0.05 ns into it in steps of 0.6 ns: %s",
+                       m == 0 ? 9 : 10, length, outcomes));
+      end
+    end
+
+    // accesses beginning across resets of one to three pclk periods
+    for (int periods = 1; periods <= 3; periods++) begin
+      low_ns = periods * 10.0 + 0.4;
+      for (int kind = 0; kind < 3; kind++) begin
+        outcomes = "";
+        for (int step = 0; 0.3 + 1.0 * step <= low_ns + 1.4; step++)
+          within_trial(kind, 0.3 + 1.0 * step, low_ns, outcomes);
+        note($sformatf("%s beginning 0.3 ns after rst_n fell for %0.1f ns, in steps of 1.0 ns: %s",
+                       kind_name[kind], low_ns, outcomes));
+      end
+    end
+    if (undecided != 0)
+      note($sformatf("%0d accesses ended without pslverr after the reset began, not judged without the response watch",
+                     undecided));
+    check_counters("after the cut accesses");
+  endtask
+
+  // ------------------------------------------------ APB response hold
+  // Reads of every register with core resets at offsets into them. The
+  // response watch checks the clk side of the crossing, and each read that
+  // ends without pslverr must return the value before the reset if it began
+  // before, or the value after it.
+  // a result after two passes and an exception, so that every counter moves
+  task automatic response_traffic();
+    logic [191:0] request;
+    request = own_request(16'hE000 | 16'(plan_count), 1'b0, CUT_TABLE + 8'd1);
+    plan_add(request, {STREAM_RES, 16'd0, request[REQ_HANDLE_LSB +: 16], request[REQ_FLOW_LSB +: 32],
+                       2'd0, 3'd2, TYPE_NEXT_HOP, CUT_TABLE, CUT_ENCAP, 40'h00_0000_4000,
+                       cut_encap(1'b0)}, -1);
+    request = own_request(16'hE100 | 16'(plan_count), 1'b1, CUT_TABLE + 8'd2);
+    plan_add(request, exception_result(request, REASON_NO_ROUTE, CUT_TABLE + 8'd2, 3'd1), -1);
+    run_to(plan_count, 2000, "requests ahead of a cut read");
+    wait_cycles(8);
+  endtask
+
+  task automatic run_apb_response_hold();
+    logic [15:0] addr_list [11];
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    logic [31:0] expected;
+    logic [31:0] param;
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    logic [15:0] addr;
+    int          trial;
+    int          faults_before;
+    real         begin_time;
+    real         end_time;
+    real         low_ns;
+    real         offset;
+    string       outcomes;
+    string       result;
+
+    set_pclk(2.0);
+    cut_tables_setup();
+    table_write(MEM_TARGET, CUT_TARGET + 8'd1, target_word(1'b1, TYPE_PEERING, CUT_TABLE, 8'd0, 40'd0));
+    table_write(MEM_ROOT, CUT_TABLE + 8'd1, root_word(root_half(1'b0, 8'd0, 7'd0, 1'b1, CUT_TARGET + 8'd1),
+                                                      root_half(1'b0, 8'd0, 7'd0, 1'b1, CUT_TARGET + 8'd1)));
+    table_write(MEM_ROOT, CUT_TABLE + 8'd2, root_word(root_half(1'b0, 8'd0, 7'd0, 1'b0, 8'd0),
+                                                      root_half(1'b0, 8'd0, 7'd0, 1'b0, 8'd0)));
+    set_pclk(10.0);
+    reg_read(REG_PARAM, param);
+    watchdog_cycles = cycle + 600_000;
+    undecided       = 0;
+    addr_list = '{REG_ID, REG_PARAM, REG_WDATA0, REG_WDATA0 + 16'd4, REG_WDATA0 + 16'd8, REG_WDATA0 + 16'd12,
+                  REG_WCMD, REG_CNT_REQ, REG_CNT_RES, REG_CNT_EXC, REG_CNT_RECIRC};
+    if (watch_present)
+      watch_enabled = 1'b1;
+    else
+      note("the response watch is not compiled in, so only pslverr and read data are checked");
+    note("outcomes: E pslverr, a value read after the acknowledge fell, u no pslverr without the response watch, - reset after the read; faults: D wrong value, K no pslverr, L pslverr before the reset, H read not ended, ! response watch fault");
+
+    trial = 0;
+    for (int length = 0; length < 2; length++) begin
+      low_ns   = (length == 0) ? 8.0 * clk_half : 25.3;
+      outcomes = "";
+      for (int step = 0; step < 90; step++) begin
+        offset = -2.0 + 0.7 * step;
+        addr   = addr_list[trial % 11];
+        trial  = trial + 1;
+
+        // register value before the reset, and after it
+        value_before = 32'd0;
+        value_after  = 32'd0;
+        if (addr == REG_ID) begin
+          value_before = ID_VALUE;
+          value_after  = ID_VALUE;
+        end else if (addr == REG_PARAM) begin
+          value_before = param;
+          value_after  = param;
+        end else if (addr == REG_WCMD) begin
+          table_write(MEM_TARGET, CUT_TARGET, cut_target(1'b0));
+          value_before = {20'd0, MEM_TARGET, CUT_TARGET};
+        end else if (addr >= REG_CNT_REQ) begin
+          response_traffic();
+          value_before = 32'(count_of(addr));
+        end else begin
+          value_before = 32'hB0D0_0000 | 32'(trial);
+          reg_write(addr, value_before);
+        end
+
+        u_apb.idle(1);
+        begin_time    = $realtime + 2.0 * pclk_half;
+        end_time      = 0.0;
+        faults_before = watch_faults;
+        fork
+          begin
+            apb_access(1'b0, addr, 32'd0, 4'h0, rdata, err, done);
+            end_time = $realtime;
+          end
+          core_pulse_at(begin_time + offset, low_ns);
+        join
+        wait_core_reset_done();
+        wdata_known = 1'b0;
+
+        expected = (begin_time < reset_enter_time) ? value_before : value_after;
+        checks   = checks + 1;
+        if (done && err === 1'b0 && rdata !== expected) begin
+          fail($sformatf("read of %h with rst_n low %0.2f ns from %0.2f ns into it returned %h, expected %h",
+                         addr, low_ns, offset, rdata, expected));
+          result = "D";
+        end else begin
+          result = judge_access($sformatf("read of %h, rst_n low %0.2f ns from %0.2f ns into it",
+                                          addr, low_ns, offset),
+                                begin_time, end_time, done, err, 0, 1'b1);
+        end
+        if (watch_faults != faults_before)
+          result = {result, "!"};
+        outcomes = {outcomes, result};
+      end
+      note($sformatf("reads with rst_n low %0.2f ns from -2.0 ns into the access phase in steps of 0.7 ns: %s",
+                     low_ns, outcomes));
+    end
+    watch_enabled = 1'b0;
+    if (undecided != 0)
+      note($sformatf("%0d reads ended without pslverr after the reset began, not judged without the response watch",
+                     undecided));
+    reg_expect(REG_ID, ID_VALUE, "ID after the cut reads");
+  endtask
+
   // --------------------------------------------------------- test mode
   // With test_mode high and scan_en low the reset pins are blocked at their
   // synchronizers, so pulses on rst_n and presetn must change nothing.
@@ -2183,6 +2720,8 @@ module gelada_rru_tb;
   // ====================================================================
   function automatic string case_for(input string test);
     case (test)
+      "trie_depth", "apb_reset_cut", "apb_response_hold",
+      "depth_and_crossing": return "walks";
       "workload_mix13", "workload_mix14", "latency", "exceptions", "walks",
       "table_writes", "core_reset", "apb_reset", "short_core_reset": return test;
       "walk_pairs", "test_mode": return "walks";
@@ -2229,6 +2768,16 @@ module gelada_rru_tb;
       fail("s_req_tready low after reset");
 
     case (test_name)
+      "trie_depth":        run_trie_depth();
+      "apb_reset_cut":     run_apb_reset_cut();
+      "apb_response_hold": run_apb_response_hold();
+      // The bench list holds at most twelve runs, so the sign-off takes
+      // these three as one.
+      "depth_and_crossing": begin
+        run_trie_depth();
+        run_apb_reset_cut();
+        run_apb_response_hold();
+      end
       "workload_mix13",
       "workload_mix14":   run_workload();
       "latency":          run_latency();

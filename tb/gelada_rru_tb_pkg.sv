@@ -51,6 +51,26 @@ package gelada_rru_tb_pkg;
     return node;
   endfunction
 
+  function automatic logic [127:0] trie_node(input logic [6:0]  skip_len,
+                                             input logic [63:0] skip_bits,
+                                             input logic [2:0]  stride,
+                                             input logic [14:0] prefix_bitmap,
+                                             input logic [7:0]  result_base,
+                                             input logic [15:0] child_bitmap,
+                                             input logic [7:0]  child_base);
+    node_t node;
+    node               = '0;
+    node.valid         = 1'b1;
+    node.skip_len      = skip_len;
+    node.skip_bits     = skip_bits;
+    node.stride        = stride;
+    node.prefix_bitmap = prefix_bitmap;
+    node.result_base   = result_base;
+    node.child_bitmap  = child_bitmap;
+    node.child_base    = child_base;
+    return node;
+  endfunction
+
   function automatic logic [63:0] target_word(input logic        valid,
                                               input logic [2:0]  ttype,
                                               input logic [7:0]  next_table,
@@ -110,5 +130,15 @@ package gelada_rru_tb_pkg;
                      word[EXC_HANDLE_LSB +: 16], word[EXC_FLOW_LSB +: 32], word[EXC_REASON_LSB +: 4],
                      word[EXC_TABLE_LSB +: 8], word[EXC_PASS_LSB +: 3], word[255:63]);
   endfunction
+
+  // ------------------------------------------------------ response watch
+  // Set by the response watch of the APB crossing, when it is compiled in.
+  // Times are those of the clk edge at which the acknowledge moved.
+  bit    watch_present  = 1'b0;
+  bit    watch_enabled  = 1'b0;
+  int    watch_faults   = 0;
+  string watch_text     = "";
+  real   ack_rise_time  = -1.0;
+  real   ack_fall_time  = -1.0;
 
 endpackage
