@@ -366,8 +366,9 @@ the first output word after the reset. A core reset in mid-traffic has the outco
   An access in progress when the core enters reset ends with ``pslverr`` and has taken effect only
   if the core performed it before entering reset. No access is performed on the registers as reset,
   and an encapsulation write that had not been made is not made. An access counts as in progress
-  until the core's acknowledge has fallen again, which is at most four ``pclk`` cycles before
-  ``pready``. While the APB side sees the core in reset, an access ends at once.
+  until the core's acknowledge has fallen again, at or before the ``clk`` edge at which the core
+  enters reset, which is at most four ``pclk`` cycles before ``pready``. While the APB side sees
+  the core in reset, an access ends at once.
 
 Software repeats the table writes that ended with an error or shortly before the reset.
 
@@ -393,10 +394,10 @@ The first transfer after each reset has the outcomes below.
 
 - After a core reset, a request held on ``s_req`` from the first cycle after ``rst_n`` rises is
   transferred when ``s_req_tready`` rises and is processed normally.
-- After a core reset, an APB access that begins within three ``pclk`` cycles or three ``clk``
-  cycles after the core leaves reset, whichever is longer, may end with ``pslverr`` and no effect,
-  because the APB side's copy of the core reset lags and the core refuses a request that it first
-  sees in that time. A later access is performed normally. With ``pclk`` stopped, the ``pclk``
+- After a core reset, an APB access whose setup or access phase begins within four ``pclk``
+  cycles or four ``clk`` cycles after the core leaves reset, whichever is longer, may end with
+  ``pslverr`` and no effect, because the APB side's copy of the core reset lags and the core
+  refuses an access that it sees in that time. A later access is performed normally. With ``pclk`` stopped, the ``pclk``
   cycles count from its restart.
 - After a core reset shorter than a ``pclk`` period, the access that follows one cut by the reset is
   performed normally, even when it begins in the first ``pclk`` cycle after the cut access ended.

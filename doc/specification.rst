@@ -110,6 +110,13 @@ them after step 5's synchronizer. A core reset meets an access as follows.
   the four ``clk`` cycles after it, which covers the request synchronizer and one cycle of
   metastability, is answered with an error and not performed. It may have begun before or during
   the reset, when the registers held other values.
+- The pclk side samples ``psel`` and ``penable`` only at its edges, so an access can begin in a
+  pclk cycle that holds a whole short core reset and raise ``req`` after it. The core therefore
+  takes ``psel`` through a synchronizer of its own, with a flag of the pclk side that is high from
+  the access it takes to the end of its ready cycle. An access on the bus while that flag is low and
+  the core is in reset or in its four refusing cycles marks the core, and the next request is
+  answered with an error. The mark goes when ``psel`` falls, and when the pclk side ends the access
+  without a request because its copy of the reset refused it.
 - A core reset while the core's handshake is open (``req`` or ``ack`` high) sets the error bit when
   ``ack`` falls, so an access that the core performed before the reset ends with ``pslverr``.
 - The pclk side keeps a two-flop copy of the core reset. While the copy is asserted, an access that
@@ -124,7 +131,8 @@ them after step 5's synchronizer. A core reset meets an access as follows.
 An access that begins while the core is in reset therefore ends with ``pslverr`` and has no
 effect, and an access in progress when the core enters reset ends with ``pslverr`` and has taken
 effect only if the core performed it before entering reset, for a core reset of any length and
-either clock's phase. The access counts as in progress until ``ack`` has fallen. An access held by
+either clock's phase. The access counts as in progress until ``ack`` has fallen, and as ended if it
+falls at the edge at which the core enters reset. An access held by
 an APB reset (APB reset alone) is the exception: if a core reset begins and ends while it is
 held, the core performs it after the reset.
 

@@ -52,8 +52,8 @@ reason = "The APB reset pin is asynchronous and enters a two-stage synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_sync.request_pclk*", "u_cfg_sync.acknowledge*", "reset_cfg*"]
-reason = "The configuration request enters clk, and its acknowledge and a copy of the core reset enter pclk, each through rru_sync2."
+from   = ["u_cfg_sync.request_pclk*", "u_cfg_sync.acknowledge*", "reset_cfg*", "u_apb.engaged*", "psel"]
+reason = "The configuration request, the APB side's engaged flag and psel enter clk, and the acknowledge and a copy of the core reset enter pclk, each through rru_sync2."
 
 [[crossing]]
 scheme = "qualified"
