@@ -51,9 +51,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=short_core_reset",
-      "+test=walk_pairs",
       "+test=test_mode",
-      "+test=depth_and_crossing"
+      "+test=pairs_and_crossing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2721,7 +2721,7 @@ module gelada_rru_tb;
   function automatic string case_for(input string test);
     case (test)
       "trie_depth", "apb_reset_cut", "apb_response_hold",
-      "depth_and_crossing": return "walks";
+      "depth_and_crossing", "pairs_and_crossing": return "walks";
       "workload_mix13", "workload_mix14", "latency", "exceptions", "walks",
       "table_writes", "core_reset", "apb_reset", "short_core_reset": return test;
       "walk_pairs", "test_mode": return "walks";
@@ -2771,9 +2771,15 @@ module gelada_rru_tb;
       "trie_depth":        run_trie_depth();
       "apb_reset_cut":     run_apb_reset_cut();
       "apb_response_hold": run_apb_response_hold();
-      // The bench list holds at most twelve runs, so the sign-off takes
-      // these three as one.
+      // The bench list holds at most twelve runs, and a respin adds one, so
+      // the sign-off takes the walk pairs and these three as one run.
       "depth_and_crossing": begin
+        run_trie_depth();
+        run_apb_reset_cut();
+        run_apb_response_hold();
+      end
+      "pairs_and_crossing": begin
+        run_walk_pairs();
         run_trie_depth();
         run_apb_reset_cut();
         run_apb_response_hold();
