@@ -69,8 +69,6 @@ set_timing_derate -cell_delay -late  1.10 $typical_only
 if {$sdc_mode eq "shift"} {
     # Scan shift holds test_mode high, which blocks both reset pins at their synchronizers
     set_case_analysis 1 [get_ports test_mode]
-    # Scan shift holds scan_en high, so every flop loads its scan input and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
 } else {
     # Functional operation holds test_mode low, so both resets reach their synchronizers
     set_case_analysis 0 [get_ports test_mode]
@@ -79,6 +77,8 @@ if {$sdc_mode eq "func"} {
     # Functional operation holds scan_en low, so flops load functional data and clock gates follow their enables
     set_case_analysis 0 [get_ports scan_en]
 }
+# The shift mode leaves scan_en free, so that its switch is timed at the 10 ns shift clock into every scan flop and
+# clock gate of both clocks
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -143,11 +143,18 @@ set_port_budget $apb  $test_budget [get_ports {scan_in[15]}] [get_ports {scan_ou
 # Test controls
 set_port_budget $core $test_budget [get_ports {test_mode scan_en}] {}
 
+# scan_en also enables the pclk flops of chain 15, so the shift mode gives it the same budget against pclk
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$apb -max $test_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0            -add_delay [get_ports scan_en]
+}
+
 if {$sdc_mode eq "layout"} {
-    # Chain 15 shifts on pclk, whose enable is set well ahead of the first shift edge, so only the clk registers time it here
+    # The layout leaves the scan enables of chain 15 to the shift mode, which times scan_en into them against pclk. Their
+    # hold keeps more than 140 ps at FF without repair, because the scan-enable tree is far deeper than the pclk tree.
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
-    # scan_en is constant in the functional mode and switches only in the shift mode's 10 ns period, where the sign-off times it.
-    # The layout keeps its hold checks alone, so that repair does not spend setup on it at the core period.
+    # scan_en is held in the functional mode and switches only at the shift mode's 10 ns clock, whose sign-off times its
+    # setup into both clocks. The layout keeps its hold checks alone, so that repair does not spend setup on it at the core period.
     set_false_path -setup -from [get_ports scan_en]
     # The respin's grant limit drives each merge's head_first net from a spare flop and gate instead of the queue's head_valid
     # register, which costs 104 to 132 ps at SS. The layout keeps 140 ps of setup slack on every path through the net for them.
@@ -165,13 +172,31 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # ----------------------------------------------------------------------------
 # clk and pclk crossings
 # ----------------------------------------------------------------------------
+# Crossing ends. In the shift mode scan_en has a delay against each clock, and its paths to the other clock's scan
+# enables are timed for setup at the shift clock, so there the bounds start at the pclk registers and end at the pclk
+# registers' inputs other than their scan enables. The other modes hold scan_en or cut its setup, and bound whole clocks.
+if {$sdc_mode eq "shift"} {
+    set scan_enables {}
+    foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+        dict set scan_enables [get_full_name $pin] 1
+    }
+    set pclk_starts [all_registers -clock pclk]
+    set pclk_ends   {}
+    foreach pin [all_registers -clock pclk -data_pins] {
+        if {![dict exists $scan_enables [get_full_name $pin]]} { lappend pclk_ends $pin }
+    }
+} else {
+    set pclk_starts [get_clocks pclk]
+    set pclk_ends   [get_clocks pclk]
+}
+
 # Configuration accesses cross between the unrelated clocks. The request enters clk through a two-stage synchronizer, and the
 # access fields are held stable from its rise. One core period bounds these paths, so the fields settle before the request is seen.
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $async_bound -ignore_clock_latency -from $pclk_starts -to [get_clocks clk]
 # The acknowledge and the core reset copy enter pclk through two-stage synchronizers. The read data and error are held in clk,
 # through a core reset too, from the acknowledge's rise until the next request, the error bit changing only at the acknowledge's
 # fall, and pclk takes them once it sees that fall. The same bound of one core period applies.
-set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to $pclk_ends
 # Unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Unrelated clocks have no hold relation

@@ -103,7 +103,9 @@ constraints/gelada_rru_shift.sdc at 1.35 GHz, and gelada_rru_func_1450.sdc and
 gelada_rru_shift_1450.sdc at 1.45 GHz, which differ in the core period and in the bound on the
 paths between the clocks. Both clocks are timed with 25 ps of setup and 10 ps of hold uncertainty.
 Every path between them is bounded by the core period of the grade and has no hold check, so the
-top needs no relation between them.
+top needs no relation between them in functional use. In the shift mode ``scan_en`` is timed
+against each clock, and the paths from it into the other clock's scan enables are timed for setup
+at the 10 ns shift period (section 4).
 
 Clock insertion delay
 ---------------------
@@ -148,11 +150,18 @@ Ports                                                                Dir  Clock 
 ``m_exc_tvalid``, ``m_exc_tdata``                                    out  clk    330        4,000       10
 ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``  in   pclk   4,500      4,500
 ``prdata``, ``pready``, ``pslverr``                                  out  pclk   4,500      4,500       5
-``scan_in[14:0]``, ``test_mode``, ``scan_en``                        in   clk    300        4,000
+``scan_in[14:0]``, ``test_mode``                                     in   clk    300        4,000
+``scan_en``                                                          in   both   300        4,000
 ``scan_out[14:0]``                                                   out  clk    300        4,000       5
 ``scan_in[15]``                                                      in   pclk   300        4,000
 ``scan_out[15]``                                                     out  pclk   300        4,000       5
 ===================================================================  ===  =====  =========  ==========  =========
+
+``scan_en`` is held low in the func mode. In the shift mode it switches between shift and capture
+and is timed against both clocks, from the mean arrival of ``clk`` into the scan flops and clock
+gates of the core, and from that of ``pclk`` into the flops of chain 15. A change of ``scan_en``
+must therefore fall within 0 to 4,000 ps after the edge of each clock, so the tester must place the
+edges of the two shift clocks close enough for one change to meet both.
 
 The block was closed with ``clk`` and ``pclk`` driven by a ``BUFx4_ASAP7_75t_L`` and every other
 input by a ``BUFx2_ASAP7_75t_L``. ``rst_n`` and ``presetn`` have no budget against a clock. Each
@@ -165,7 +174,8 @@ uncertainty (``make check-input-hold`` in run release_6). The layout repairs the
 capture input ports without the drivers, so their hold does not rest on the driver's delay, and a
 top may drive any input with any cell. Without drivers, the closest input at FF is ``scan_in[7]``
 (+8.2 ps), and the request ports have +10.8 ps. The timing models give the same hold constraints within 0.01 ps
-(``make views``).
+(``make views``). In the shift mode ``scan_en`` keeps +86.9 ps into the scan enables of the core
+and +148.4 ps into those of chain 15 at FF without drivers (run scan_enable_1).
 
 
 Resets and APB

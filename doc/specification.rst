@@ -58,8 +58,11 @@ frequency. The modes are defined in the table below.
 Mode     clk       pclk    test_mode  scan_en
 =======  ========  ======  =========  =======
 func     740 ps    10 ns   0          0
-shift    10 ns     10 ns   1          1
+shift    10 ns     10 ns   1          timed
 =======  ========  ======  =========  =======
+
+In the shift mode ``scan_en`` is timed at the 10 ns shift clocks into every scan enable and clock-gate
+test enable of both clocks, with its budget against each clock.
 
 Uncertainty is 25 ps for setup and 10 ps for hold on both clocks, with 5% OCV. Setup is signed off
 at SS and hold at SS and FF. Every path between the clocks, and every path from an asynchronous

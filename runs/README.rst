@@ -8,74 +8,78 @@ for hold, in ps. Figures before detailed routing come from the flow's own
 reports with placement or global-route parasitics, and those of a sign-off run
 from the sign-off command's extraction.
 
-============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
-Run           Commit     Stage reached    WNS         TNS     Hold     Overflow    DRC    Area
-============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
-synth_1       fea814e    synthesis        +8.6 [1]    0       n/a      n/a         n/a    36,070 um2 [2]
-place_1       e4e6b1f    placement        -22.2       -70     n/a      n/a         n/a    63.3% util.
-route_1       6917027    GDS              +35.1       0       +9.2     0           0      66% util.
-signoff_1     6917027    sign-off         +11.0       0       +7.7     0           0      12,569 um2 cells
-signoff_2     ce9932d    sign-off         +27.6       0       +6.4     0           0      12,663 um2 cells
-signoff_3     eb80d6a    sign-off         -1.0        -1.0    +6.7     0           0      12,694 um2 cells
-signoff_4     986837d    sign-off         -1.0        -1.0    +11.0    0           0      12,926 um2 cells
-signoff_5     df3b642    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
-respin_1      df3b642    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
-signoff_6     130794a    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
-respin_2      130794a    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
-e1            c248cdd+   GDS [3]          +18.0       0       +8.6     0           0      4,954 hold buffers
-e2            c248cdd+   GDS [3]          +8.1        0       +4.3     0           0      2,981 hold buffers
-e3            c248cdd+   GDS [3]          +10.3       0       +4.3     0           0      1,740 hold buffers
-e4            c248cdd+   GDS [3]          +14.6       0       +4.5     0           0      2,595 hold buffers
-e6            c248cdd+   GDS [3]          +16.7       0       +5.5     0           0      1,934 hold buffers
-e7            c248cdd+   GDS [3]          +9.0        0       +4.1     0           0      1,776 hold buffers
-e8            c248cdd+   GDS [3]          +8.2        0       +4.3     0           0      2,675 hold buffers
-e9            c248cdd+   GDS [3]          +14.8       0       +4.5     0           0      2,796 hold buffers
-e10           c248cdd+   GDS [3]          +10.6       0       +5.1     0           0      2,155 hold buffers
-signoff_7     86d1f85    sign-off         +17.8       0       +3.5     0           0      11,686 um2 cells
-respin_4      86d1f85    sign-off [4]     +17.8       0       +3.3     0           0      11,686 um2 cells
-respin_4      86d1f85    sign-off [4]     +17.8       0       +3.4     0           0      11,686 um2 cells
-release_2     5c3bfc3    release [5]      +17.8       0       +3.5     0           0      11,686 um2 cells
-release_2     5c3bfc3    release [5]      +17.8       0       +3.3     0           0      11,686 um2 cells
-release_2     5c3bfc3    release [5]      +17.8       0       +3.4     0           0      11,686 um2 cells
-input_hold_1  6442d58    sign-off [6]     +27.7       0       +3.3     0           0      2,180 hold buffers
-signoff_8     57da37d    release [7]      +27.7       0       +3.3     0           0      11,697 um2 cells
-respin_5      57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
-respin_5      57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
-so1450_r12    57da37d    sign-off [8]     -23.3       -184    +3.3     0           0      689 ps
-g1            abf268e    sign-off [9]     +6.5        0       +3.9     0           0      2,190 hold buffers
-g2            2f8bba0    sign-off [9]     +6.4        0       +4.1     0           0      2,265 hold buffers
-g3            e5c9d0d    sign-off [9]     +16.1       0       +2.9     0           0      2,363 hold buffers
-g4            389a60f    sign-off [9]     +10.0       0       +4.0     0           0      2,998 hold buffers
-signoff_9     389a60f    sign-off [10]    +61.0       0       +4.0     0           0      11,859 um2 cells
-signoff_9     389a60f    sign-off [10]    +10.0       0       +4.0     0           0      689 ps
-respin_6      389a60f    sign-off [10]    +60.3       0       +4.0     0           0      respin1, 740 ps
-respin_6      389a60f    sign-off [10]    +9.3        0       +4.0     0           0      respin1, 689 ps
-respin_6      389a60f    sign-off [10]    +60.3       0       +4.1     0           0      respin, 740 ps
-respin_6      389a60f    sign-off [10]    +9.3        0       +4.1     0           0      respin, 689 ps
-release_5     65bb6ea    release [11]     +61.0       0       +4.0     0           0      11,859 um2 cells
-release_5     65bb6ea    release [11]     +10.0       0       +4.0     0           0      689 ps
-release_5     65bb6ea    release [11]     +60.3       0       +4.0     0           0      respin1, 740 ps
-release_5     65bb6ea    release [11]     +9.3        0       +4.0     0           0      respin1, 689 ps
-release_5     65bb6ea    release [11]     +60.3       0       +4.1     0           0      respin, 740 ps
-release_5     65bb6ea    release [11]     +9.3        0       +4.1     0           0      respin, 689 ps
-h1            b0985ae    GDS [12]         +10.6       0       +5.3     0           0      2,034 hold buffers
-h2            b0985ae+   GDS [12]         +16.2       0       +4.2     0           0      1,449 hold buffers
-h3            b0985ae+   GDS [12]         +8.3        0       +4.6     0           0      1,625 hold buffers
-h4            55ecc25    GDS [12]         +8.1        0       +5.0     0           0      1,870 hold buffers
-h5            55ecc25+   GDS [12]         +10.4       0       +4.2     0           0      2,319 hold buffers
-release_6     9ba2853    record [13]      +70.1       0       +4.9     0           0      11,671 um2 cells
-release_6     9ba2853    record [13]      +19.1       0       +4.9     0           0      689 ps
-release_6     9ba2853    record [13]      +69.3       0       +4.9     0           0      respin1, 740 ps
-release_6     9ba2853    record [13]      +18.3       0       +4.9     0           0      respin1, 689 ps
-release_6     9ba2853    record [13]      +69.0       0       +4.9     0           0      respin, 740 ps
-release_6     9ba2853    record [13]      +18.0       0       +4.9     0           0      respin, 689 ps
-release_6     45f20ad    release [14]     +70.1       0       +4.9     0           0      11,671 um2 cells
-release_6     45f20ad    release [14]     +19.1       0       +4.9     0           0      689 ps
-release_6     45f20ad    release [14]     +69.3       0       +4.9     0           0      respin1, 740 ps
-release_6     45f20ad    release [14]     +18.3       0       +4.9     0           0      respin1, 689 ps
-release_6     45f20ad    release [14]     +69.0       0       +4.9     0           0      respin, 740 ps
-release_6     45f20ad    release [14]     +18.0       0       +4.9     0           0      respin, 689 ps
-============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+=============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+Run            Commit     Stage reached    WNS         TNS     Hold     Overflow    DRC    Area
+=============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
+synth_1        fea814e    synthesis        +8.6 [1]    0       n/a      n/a         n/a    36,070 um2 [2]
+place_1        e4e6b1f    placement        -22.2       -70     n/a      n/a         n/a    63.3% util.
+route_1        6917027    GDS              +35.1       0       +9.2     0           0      66% util.
+signoff_1      6917027    sign-off         +11.0       0       +7.7     0           0      12,569 um2 cells
+signoff_2      ce9932d    sign-off         +27.6       0       +6.4     0           0      12,663 um2 cells
+signoff_3      eb80d6a    sign-off         -1.0        -1.0    +6.7     0           0      12,694 um2 cells
+signoff_4      986837d    sign-off         -1.0        -1.0    +11.0    0           0      12,926 um2 cells
+signoff_5      df3b642    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
+respin_1       df3b642    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
+signoff_6      130794a    sign-off         +13.6       0       +6.3     0           0      12,095 um2 cells
+respin_2       130794a    sign-off         +14.1       0       +6.3     0           0      12,095 um2 cells
+e1             c248cdd+   GDS [3]          +18.0       0       +8.6     0           0      4,954 hold buffers
+e2             c248cdd+   GDS [3]          +8.1        0       +4.3     0           0      2,981 hold buffers
+e3             c248cdd+   GDS [3]          +10.3       0       +4.3     0           0      1,740 hold buffers
+e4             c248cdd+   GDS [3]          +14.6       0       +4.5     0           0      2,595 hold buffers
+e6             c248cdd+   GDS [3]          +16.7       0       +5.5     0           0      1,934 hold buffers
+e7             c248cdd+   GDS [3]          +9.0        0       +4.1     0           0      1,776 hold buffers
+e8             c248cdd+   GDS [3]          +8.2        0       +4.3     0           0      2,675 hold buffers
+e9             c248cdd+   GDS [3]          +14.8       0       +4.5     0           0      2,796 hold buffers
+e10            c248cdd+   GDS [3]          +10.6       0       +5.1     0           0      2,155 hold buffers
+signoff_7      86d1f85    sign-off         +17.8       0       +3.5     0           0      11,686 um2 cells
+respin_4       86d1f85    sign-off [4]     +17.8       0       +3.3     0           0      11,686 um2 cells
+respin_4       86d1f85    sign-off [4]     +17.8       0       +3.4     0           0      11,686 um2 cells
+release_2      5c3bfc3    release [5]      +17.8       0       +3.5     0           0      11,686 um2 cells
+release_2      5c3bfc3    release [5]      +17.8       0       +3.3     0           0      11,686 um2 cells
+release_2      5c3bfc3    release [5]      +17.8       0       +3.4     0           0      11,686 um2 cells
+input_hold_1   6442d58    sign-off [6]     +27.7       0       +3.3     0           0      2,180 hold buffers
+signoff_8      57da37d    release [7]      +27.7       0       +3.3     0           0      11,697 um2 cells
+respin_5       57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
+respin_5       57da37d    release [4] [7]  +27.7       0       +3.3     0           0      11,697 um2 cells
+so1450_r12     57da37d    sign-off [8]     -23.3       -184    +3.3     0           0      689 ps
+g1             abf268e    sign-off [9]     +6.5        0       +3.9     0           0      2,190 hold buffers
+g2             2f8bba0    sign-off [9]     +6.4        0       +4.1     0           0      2,265 hold buffers
+g3             e5c9d0d    sign-off [9]     +16.1       0       +2.9     0           0      2,363 hold buffers
+g4             389a60f    sign-off [9]     +10.0       0       +4.0     0           0      2,998 hold buffers
+signoff_9      389a60f    sign-off [10]    +61.0       0       +4.0     0           0      11,859 um2 cells
+signoff_9      389a60f    sign-off [10]    +10.0       0       +4.0     0           0      689 ps
+respin_6       389a60f    sign-off [10]    +60.3       0       +4.0     0           0      respin1, 740 ps
+respin_6       389a60f    sign-off [10]    +9.3        0       +4.0     0           0      respin1, 689 ps
+respin_6       389a60f    sign-off [10]    +60.3       0       +4.1     0           0      respin, 740 ps
+respin_6       389a60f    sign-off [10]    +9.3        0       +4.1     0           0      respin, 689 ps
+release_5      65bb6ea    release [11]     +61.0       0       +4.0     0           0      11,859 um2 cells
+release_5      65bb6ea    release [11]     +10.0       0       +4.0     0           0      689 ps
+release_5      65bb6ea    release [11]     +60.3       0       +4.0     0           0      respin1, 740 ps
+release_5      65bb6ea    release [11]     +9.3        0       +4.0     0           0      respin1, 689 ps
+release_5      65bb6ea    release [11]     +60.3       0       +4.1     0           0      respin, 740 ps
+release_5      65bb6ea    release [11]     +9.3        0       +4.1     0           0      respin, 689 ps
+h1             b0985ae    GDS [12]         +10.6       0       +5.3     0           0      2,034 hold buffers
+h2             b0985ae+   GDS [12]         +16.2       0       +4.2     0           0      1,449 hold buffers
+h3             b0985ae+   GDS [12]         +8.3        0       +4.6     0           0      1,625 hold buffers
+h4             55ecc25    GDS [12]         +8.1        0       +5.0     0           0      1,870 hold buffers
+h5             55ecc25+   GDS [12]         +10.4       0       +4.2     0           0      2,319 hold buffers
+release_6      9ba2853    record [13]      +70.1       0       +4.9     0           0      11,671 um2 cells
+release_6      9ba2853    record [13]      +19.1       0       +4.9     0           0      689 ps
+release_6      9ba2853    record [13]      +69.3       0       +4.9     0           0      respin1, 740 ps
+release_6      9ba2853    record [13]      +18.3       0       +4.9     0           0      respin1, 689 ps
+release_6      9ba2853    record [13]      +69.0       0       +4.9     0           0      respin, 740 ps
+release_6      9ba2853    record [13]      +18.0       0       +4.9     0           0      respin, 689 ps
+release_6      45f20ad    release [14]     +70.1       0       +4.9     0           0      11,671 um2 cells
+release_6      45f20ad    release [14]     +19.1       0       +4.9     0           0      689 ps
+release_6      45f20ad    release [14]     +69.3       0       +4.9     0           0      respin1, 740 ps
+release_6      45f20ad    release [14]     +18.3       0       +4.9     0           0      respin1, 689 ps
+release_6      45f20ad    release [14]     +69.0       0       +4.9     0           0      respin, 740 ps
+release_6      45f20ad    release [14]     +18.0       0       +4.9     0           0      respin, 689 ps
+t1             cb9cf83+   sign-off [15]    +57.1       0       +3.1     n/a         n/a    740 ps
+t1             cb9cf83+   sign-off [15]    +6.1        0       +3.1     n/a         n/a    689 ps
+scan_enable_1  cb9cf83+   sign-off [15]    +70.1       0       +4.9     n/a         n/a    11,671 um2 cells
+scan_enable_1  cb9cf83+   sign-off [15]    +19.1       0       +4.9     n/a         n/a    689 ps
+=============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
 [2] Cells and macros, from the synthesis area report.
@@ -112,10 +116,15 @@ layout h4.
 [14] Whole sign-off with the release bars on a clean clone of 45f20ad,
 byte-identical layouts, each record check passing; the run's make signoff
 ended with exit 2 at the timing models' port check (runs/release_6.rst).
+[15] The slack, sdc, constrained, exceptions and clocks groups of the
+sign-off command at 740 ps and 689 ps, with scan_en timed in the shift mode
+(runs/scan_enable_1.rst). scan_enable_1 is the release 1.4 base rebuilt
+byte for byte, and t1 a layout whose layout mode also timed the hold of
+scan_en into pclk, which was not kept.
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -168,4 +177,6 @@ release_6.rst             the recording and release runs of the release 1.4
                           layout, with 1.3 beside it
 model_check_3.rst         the models' setup of m_exc_tready traced to the
                           slew at which the model writer holds other inputs
+scan_enable_1.rst         scan_en timed in the shift mode into both clocks,
+                          and the input hold check extended to it
 ========================  ===================================================
