@@ -197,6 +197,10 @@ set_max_delay $async_bound -ignore_clock_latency -from $pclk_starts -to [get_clo
 # through a core reset too, from the acknowledge's rise until the next request, the error bit changing only at the acknowledge's
 # fall, and pclk takes them once it sees that fall. The same bound of one core period applies.
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to $pclk_ends
+# psel also enters clk at the core's own synchronizer (specification, APB crossing). It arrives up to the APB budget after
+# the pclk edge, so its bound is that budget and one core period for the wire to the synchronizer.
+set_max_delay [expr {$apb_budget + $async_bound}] -ignore_clock_latency -from [get_clocks pclk] -through [get_ports psel] \
+    -to [get_clocks clk]
 # Unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Unrelated clocks have no hold relation
