@@ -476,3 +476,49 @@ The reviewer found the cases below consistent with the section.
    * - Crossing maximum delay
      - One period, 689 ps
      - Pass
+
+
+Trie position and APB crossing against a core reset
+===================================================
+
+Four faults were found in the RTL and constraints of release 1.4 by concrete cases worked
+through the trie level, the APB crossing and the sign-off modes. Each is given below with its fix,
+which changes the crossing's architecture as the specification's APB crossing now describes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 33 23
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A table whose fourth level starts at key bit 256 (start 100, skips of 64, 64 and 28) returns
+       the default target, because the eight-bit key position wraps and the level reads key bits
+       again.
+     - High
+     - The position stops once it passes 127, where the window reads zeros.
+     - test=trie_depth, model tests
+   * - A WCMD that begins at the pclk edge that ends a WDATA write, with a 2.5 ns core reset
+       0.45 ns later, writes an invalid target or an all-zero encapsulation entry and ends without
+       ``pslverr``. A write that begins 1.6 ns into a 10.4 ns reset is performed after it.
+     - High
+     - An access ends only once the handshake is back to zero. The core refuses a request that it
+       can first see in reset or in the four cycles after it, and one whose access was on the bus,
+       not yet taken by the APB side, in that time (``psel`` through a synchronizer of its own).
+     - test=apb_reset_cut
+   * - A core reset during a read rewrites the response registers with 0 and an error and clears
+       the acknowledge while pclk samples them.
+     - High
+     - The acknowledge and response take no core reset, and a reset during an open handshake sets
+       the error bit at the acknowledge's fall.
+     - test=apb_response_hold with the response watch
+   * - ``scan_en`` is held by case analysis in both sign-off modes, so its switch into scan
+       enables and clock-gate test enables is timed nowhere.
+     - Medium
+     - The shift mode leaves ``scan_en`` free, with its budget against both clocks.
+     - Sign-off slack in shift, make check-input-hold (runs/scan_enable_1.rst)
+
+An access held by an APB reset, with a core reset that begins and ends while it is held, is still
+performed after the core reset. It needs both resets within a few pclk cycles, and it is listed in
+the specification.
