@@ -300,7 +300,8 @@ module gelada_rru
   // --------------------------------------------------------------- APB
   logic        apb_start;
   logic        apb_stop;
-  logic        apb_engaged;
+  logic        apb_taken;
+  logic        notice_seen;
   logic        apb_acknowledged;
   logic [31:0] apb_read_data;
   logic        apb_error;
@@ -317,17 +318,18 @@ module gelada_rru
     .prdata        (prdata),
     .start         (apb_start),
     .stop          (apb_stop),
-    .engaged       (apb_engaged),
+    .taken         (apb_taken),
     .acknowledged  (apb_acknowledged),
     .read_data     (apb_read_data),
     .error         (apb_error),
-    .core_in_reset (core_in_reset)
+    .core_in_reset (core_in_reset),
+    .notice_seen   (notice_seen)
   );
 
   // ------------------------------------------------------- configuration
   logic        cfg_request;
-  logic        cfg_selected;
-  logic        cfg_engaged_seen;
+  logic        cfg_notice;
+  logic        cfg_taken_seen;
   logic [15:0] cfg_address;
   logic [31:0] cfg_write_data;
   logic        cfg_write;
@@ -340,10 +342,9 @@ module gelada_rru
   rru_cfg_sync u_cfg_sync (
     .pclk              (pclk),
     .apb_reset         (reset_apb),
-    .select            (psel),
     .start             (apb_start),
     .stop              (apb_stop),
-    .engaged           (apb_engaged),
+    .taken             (apb_taken),
     .address           (paddr),
     .write_data        (pwdata),
     .write             (pwrite),
@@ -352,12 +353,13 @@ module gelada_rru
     .read_data         (apb_read_data),
     .error             (apb_error),
     .core_in_reset     (core_in_reset),
+    .notice_seen       (notice_seen),
     .clk               (clk),
     .core_reset        (reset_cfg),
     .reset_early       (core_reset),
     .request           (cfg_request),
-    .selected          (cfg_selected),
-    .engaged_seen      (cfg_engaged_seen),
+    .notice            (cfg_notice),
+    .taken_seen        (cfg_taken_seen),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),
@@ -375,8 +377,8 @@ module gelada_rru
     .rst               (reset_cfg),
     .reset_early       (core_reset),
     .request           (cfg_request),
-    .selected          (cfg_selected),
-    .engaged_seen      (cfg_engaged_seen),
+    .taken_seen        (cfg_taken_seen),
+    .notice            (cfg_notice),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),

@@ -14,11 +14,12 @@ module rru_apb (
 
   output logic        start,
   output logic        stop,
-  output logic        engaged,
+  output logic        taken,
   input  logic        acknowledged,
   input  logic [31:0] read_data,
   input  logic        error,
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+  input  logic        notice_seen
 );
 
   // ------------------------------------------------------------- states
@@ -43,11 +44,14 @@ module rru_apb (
   logic       refuse;
   logic       finish;
   logic       error_out;
+  logic       access_last;
+  logic       take;
 
   // After a reset the request waits two cycles and for the acknowledge
   // to fall, because the acknowledge synchronizer holds an old value.
   assign access    = psel & penable & ~ready;
-  assign start     = access & (state == IDLE) & ~core_in_reset & ~acknowledged & settle[1];
+  assign take      = notice_seen & ~taken & (state == IDLE) & ~(access & access_last);
+  assign start     = access & (state == IDLE) & ~core_in_reset & ~acknowledged & settle[1] & ~take;
   assign refuse    = access & (state == IDLE) & core_in_reset;
   assign stop      = (state == ASK) & (acknowledged | core_in_reset);
   assign finish    = (state == RELEASE) & ~acknowledged;
@@ -73,13 +77,24 @@ module rru_apb (
     end
   end
 
-  // Low only while the bus may hold an access that this side has not yet
-  // taken, so the core can tell a new access from the end of the last one.
+  // The core keeps a notice of each reset and refuses every request until
+  // this side has taken it. It is taken between accesses, or in the cycle
+  // that samples a new access, which then starts one cycle later so that
+  // the core clears the notice before its request arrives. An access that
+  // was already waiting, as after an APB reset, starts without it and is
+  // refused, because it may have begun before the core reset.
   always_ff @(posedge pclk) begin
     if (rst)
-      engaged <= 1'b0;
+      access_last <= 1'b0;
     else
-      engaged <= (state != IDLE) | start | refuse;
+      access_last <= access;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (rst | ~notice_seen)
+      taken <= 1'b0;
+    else if (take)
+      taken <= 1'b1;
   end
 
   // core reset seen during the access

@@ -11,8 +11,8 @@ module rru_cfg
   input  logic                 reset_early,
 
   input  logic                 request,
-  input  logic                 selected,
-  input  logic                 engaged_seen,
+  input  logic                 taken_seen,
+  output logic                 notice,
   input  logic [15:0]          access_address,
   input  logic [31:0]          access_write_data,
   input  logic                 access_write,
@@ -50,44 +50,23 @@ module rru_cfg
   state_t state;
   logic   encap_kind;
 
-  // A request that the core can first see in reset or in the four cycles
-  // after it may have begun before the reset, or during it, so the core
-  // answers it with an error and does not perform it. The four cycles
-  // cover the request synchronizer and one cycle of metastability.
-  logic [2:0] recover;
-  logic       stale;
-  logic       live;
+  // Every core reset leaves a notice that holds until the APB side has
+  // taken it between accesses and no request is open. Until then the core
+  // answers every request with an error and performs nothing, because the
+  // access may have begun before the reset or during it, when the
+  // registers held other values. The APB side samples the bus only at pclk
+  // edges, so a synchronizer delay after the reset alone would miss an
+  // access phase that began in the pclk cycle holding a short reset.
+  logic live;
 
   always_ff @(posedge clk) begin
     if (reset_early)
-      recover <= 3'd4;
-    else if (recover != 3'd0)
-      recover <= recover - 3'd1;
+      notice <= 1'b1;
+    else if (taken_seen & ~request & ~answered)
+      notice <= 1'b0;
   end
 
-  assign stale = reset_early | (recover != 3'd0);
-  assign live  = request & ~reset_early;
-
-  // An access on the bus that the APB side has not yet taken while the
-  // core is stale began before its reset ended, whenever its request
-  // comes. Its request is refused. The mark goes when psel falls, and when
-  // the APB side ends the access without a request because its own copy
-  // of the reset refused it.
-  logic pending;
-  logic engaged_last;
-
-  always_ff @(posedge clk) begin
-    engaged_last <= engaged_seen;
-  end
-
-  always_ff @(posedge clk) begin
-    if (~selected)
-      pending <= 1'b0;
-    else if (stale & ~engaged_seen)
-      pending <= 1'b1;
-    else if (respond | (engaged_last & ~engaged_seen))
-      pending <= 1'b0;
-  end
+  assign live = request & ~reset_early;
 
   // ------------------------------------------------------------- decode
   logic [13:0] word;
@@ -143,8 +122,8 @@ module rru_cfg
   logic busy_done;
 
   assign idle_access = (state == IDLE) & live & ~answered;
-  assign refuse      = idle_access & (stale | pending);
-  assign new_access  = idle_access & ~stale & ~pending;
+  assign refuse      = idle_access & notice;
+  assign new_access  = idle_access & ~notice;
   assign do_read     = new_access & ~access_write & known;
   assign do_write    = new_access & access_write & writable & ~(is_wcmd & mem_merged > MEM_ENCAP);
   assign write_wcmd  = do_write & is_wcmd;

@@ -4,10 +4,9 @@
 module rru_cfg_sync (
   input  logic        pclk,
   input  logic        apb_reset,
-  input  logic        select,
   input  logic        start,
   input  logic        stop,
-  input  logic        engaged,
+  input  logic        taken,
   input  logic [15:0] address,
   input  logic [31:0] write_data,
   input  logic        write,
@@ -16,13 +15,14 @@ module rru_cfg_sync (
   output logic [31:0] read_data,
   output logic        error,
   output logic        core_in_reset,
+  output logic        notice_seen,
 
   input  logic        clk,
   input  logic        core_reset,
   input  logic        reset_early,
   output logic        request,
-  output logic        selected,
-  output logic        engaged_seen,
+  input  logic        notice,
+  output logic        taken_seen,
   output logic [15:0] access_address,
   output logic [31:0] access_write_data,
   output logic        access_write,
@@ -63,6 +63,12 @@ module rru_cfg_sync (
     .q   (acknowledged)
   );
 
+  rru_sync2 u_notice_sync (
+    .clk (pclk),
+    .d   (notice),
+    .q   (notice_seen)
+  );
+
   rru_sync2 u_reset_sync (
     .clk (pclk),
     .d   (core_reset),
@@ -76,18 +82,10 @@ module rru_cfg_sync (
     .q   (request)
   );
 
-  // psel comes straight from its pin, so that a core reset shorter than a
-  // pclk period still sees an access that pclk has not yet sampled.
-  rru_sync2 u_select_sync (
+  rru_sync2 u_taken_sync (
     .clk (clk),
-    .d   (select),
-    .q   (selected)
-  );
-
-  rru_sync2 u_engaged_sync (
-    .clk (clk),
-    .d   (engaged),
-    .q   (engaged_seen)
+    .d   (taken),
+    .q   (taken_seen)
   );
 
   // The acknowledge and the response take no core reset. They hold from
