@@ -190,17 +190,13 @@ if {$sdc_mode eq "shift"} {
     set pclk_ends   [get_clocks pclk]
 }
 
-# Configuration accesses cross between the unrelated clocks. The request enters clk through a two-stage synchronizer, and the
-# access fields are held stable from its rise. One core period bounds these paths, so the fields settle before the request is seen.
+# Configuration accesses cross between the unrelated clocks. The request and the notice's taken flag enter clk through two-stage
+# synchronizers, and the access fields are held stable from the request's rise. One core period bounds these paths, so the fields settle before the request is seen.
 set_max_delay $async_bound -ignore_clock_latency -from $pclk_starts -to [get_clocks clk]
-# The acknowledge and the core reset copy enter pclk through two-stage synchronizers. The read data and error are held in clk,
+# The acknowledge, the core reset copy and the reset notice enter pclk through two-stage synchronizers. The read data and error are held in clk,
 # through a core reset too, from the acknowledge's rise until the next request, the error bit changing only at the acknowledge's
 # fall, and pclk takes them once it sees that fall. The same bound of one core period applies.
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to $pclk_ends
-# psel also enters clk at the core's own synchronizer (specification, APB crossing). It arrives up to the APB budget after
-# the pclk edge, so its bound is that budget and one core period for the wire to the synchronizer.
-set_max_delay [expr {$apb_budget + $async_bound}] -ignore_clock_latency -from [get_clocks pclk] -through [get_ports psel] \
-    -to [get_clocks clk]
 # Unrelated clocks have no hold relation
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Unrelated clocks have no hold relation

@@ -503,9 +503,9 @@ which changes the crossing's architecture as the specification's APB crossing no
        0.45 ns later, writes an invalid target or an all-zero encapsulation entry and ends without
        ``pslverr``. A write that begins 1.6 ns into a 10.4 ns reset is performed after it.
      - High
-     - An access ends only once the handshake is back to zero. The core refuses a request that it
-       can first see in reset or in the four cycles after it, and one whose access was on the bus,
-       not yet taken by the APB side, in that time (``psel`` through a synchronizer of its own).
+     - An access ends only once the handshake is back to zero. Each core reset leaves a notice,
+       and the core refuses every request until the APB side has taken the notice between
+       accesses.
      - test=apb_reset_cut
    * - A core reset during a read rewrites the response registers with 0 and an error and clears
        the acknowledge while pclk samples them.
@@ -519,6 +519,3 @@ which changes the crossing's architecture as the specification's APB crossing no
      - The shift mode leaves ``scan_en`` free, with its budget against both clocks.
      - Sign-off slack in shift, make check-input-hold (runs/scan_enable_1.rst)
 
-An access held by an APB reset, with a core reset that begins and ends while it is held, is still
-performed after the core reset. It needs both resets within a few pclk cycles, and it is listed in
-the specification.

@@ -394,10 +394,10 @@ The first transfer after each reset has the outcomes below.
 
 - After a core reset, a request held on ``s_req`` from the first cycle after ``rst_n`` rises is
   transferred when ``s_req_tready`` rises and is processed normally.
-- After a core reset, an APB access whose setup or access phase begins within four ``pclk``
-  cycles or four ``clk`` cycles after the core leaves reset, whichever is longer, may end with
-  ``pslverr`` and no effect, because the APB side's copy of the core reset lags and the core
-  refuses an access that it sees in that time. A later access is performed normally. With ``pclk`` stopped, the ``pclk``
+- After a core reset, an APB access that begins within four ``pclk`` cycles and four ``clk``
+  cycles after the core leaves reset may end with ``pslverr`` and no effect, because the APB
+  side's copy of the core reset lags and the core refuses every request until the APB side has
+  taken its notice of the reset. A later access is performed normally. With ``pclk`` stopped, the ``pclk``
   cycles count from its restart.
 - After a core reset shorter than a ``pclk`` period, the access that follows one cut by the reset is
   performed normally, even when it begins in the first ``pclk`` cycle after the cut access ended.

@@ -109,17 +109,16 @@ The acknowledge, read data and error take no core reset. They hold from the rise
 the core sees ``req`` low, and the read data until the next answer, so the pclk side can sample
 them after step 5's synchronizer. A core reset meets an access as follows.
 
-- The core performs nothing while it is in reset. A request that it can first see in reset or in
-  the four ``clk`` cycles after it, which covers the request synchronizer and one cycle of
-  metastability, is answered with an error and not performed. It may have begun before or during
-  the reset, when the registers held other values.
-- The pclk side samples ``psel`` and ``penable`` only at its edges, so an access can begin in a
-  pclk cycle that holds a whole short core reset and raise ``req`` after it. The core therefore
-  takes ``psel`` through a synchronizer of its own, with a flag of the pclk side that is high from
-  the access it takes to the end of its ready cycle. An access on the bus while that flag is low and
-  the core is in reset or in its four refusing cycles marks the core, and the next request is
-  answered with an error. The mark goes when ``psel`` falls, and when the pclk side ends the access
-  without a request because its copy of the reset refused it.
+- The core performs nothing while it is in reset. Each core reset leaves a notice in the core,
+  which the pclk side sees through a synchronizer and takes with a flag of its own between
+  accesses. Until the core sees the flag, with no request open, it answers every request with an
+  error and performs nothing, because the access may have begun before the reset or during it,
+  when the registers held other values. The pclk side samples ``psel`` and ``penable`` only at
+  its edges, so an access phase can begin in a pclk cycle that holds a whole short core reset. Its
+  request is raised before the notice can be seen, and is refused.
+- The pclk side takes the notice in the cycle that samples a new access, and starts that access
+  one cycle later, so that the core clears the notice before the request arrives. An access that
+  was already waiting (after an APB reset) starts without taking it and is refused.
 - A core reset while the core's handshake is open (``req`` or ``ack`` high) sets the error bit when
   ``ack`` falls, so an access that the core performed before the reset ends with ``pslverr``.
 - The pclk side keeps a two-flop copy of the core reset. While the copy is asserted, an access that
@@ -135,9 +134,10 @@ An access that begins while the core is in reset therefore ends with ``pslverr``
 effect, and an access in progress when the core enters reset ends with ``pslverr`` and has taken
 effect only if the core performed it before entering reset, for a core reset of any length and
 either clock's phase. The access counts as in progress until ``ack`` has fallen, and as ended if it
-falls at the edge at which the core enters reset. An access held by
-an APB reset (APB reset alone) is the exception: if a core reset begins and ends while it is
-held, the core performs it after the reset.
+falls at the edge at which the core enters reset. The pclk side can take the notice before it sees
+a request's ``ack`` fall only if the request's synchronizer lags the notice's by more than a pclk
+period, so with ``clk`` slower than half the pclk frequency an access that begins just after a
+reset may be refused, never performed wrongly.
 
 
 Pipeline

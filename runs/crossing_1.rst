@@ -2,9 +2,10 @@
 Run crossing_1: trie key position and APB accesses that meet a reset
 ====================================================================
 
-Three faults of the RTL of cb9cf83 were mended in 5541913 and b887ee6, each with a bench run that
-fails before the mend and passes after it. All runs below are simulator runs of the top-level
-testbench with seed 1 at 740 ps, on the RTL of cb9cf83 and on that of c783395.
+Three faults of the RTL of cb9cf83 were mended, each with a bench run that fails before the mend
+and passes after it. All runs below are simulator runs of the top-level testbench with seed 1 at
+740 ps, on the RTL of cb9cf83 and on the mended RTL, whose figures are given under the commit that
+holds the mend.
 
 Trie level at key position 256
 ==============================
@@ -23,7 +24,7 @@ a control lookup whose key bits are zeros anyway.
 ::
 
     cb9cf83   ERROR ... word 0 (case request -1) differs from expected     (3 errors, next hop 0xDEF)
-    c783395   BENCH PASS, 6 requests
+    mended    BENCH PASS, 6 requests
 
 APB accesses that meet a core reset
 ===================================
@@ -40,10 +41,21 @@ the answer an error when a reset met an open handshake. Run ``apb_reset_cut`` st
 with 98 entries written from cleared registers. The APB side samples ``psel`` and ``penable`` only
 at pclk edges, so an access phase that begins just after an edge has its request raised one pclk
 period later. A core reset shorter than that period, or the tail of a longer one, fits in between,
-and the request then reaches the core after its four refusing cycles. The core now also takes
-``psel`` through a synchronizer, and the APB side gives it a flag that is high from an access it
-takes to the end of its ready cycle. An access on the bus while that flag is low and the core is
-in reset or refusing marks the core, and the next request is refused (b887ee6).
+and the request then reaches the core after its four refusing cycles.
+
+The second mend (b887ee6) took ``psel`` into clk through a synchronizer of its own and marked an
+access on the bus that the APB side had not yet taken. It passed every run, but the sign-off of the
+layout of f4fefd5 failed it: the path from ``psel`` into that synchronizer starts at the APB budget
+of 4,500 ps, and the limits bound every crossing by one core period (``set_max_delay: 5.24 (at most
+0.74)``), so no legal bound could be met.
+
+The third mend keeps no port in the core's domain. Each core reset leaves a notice in the core,
+which the APB side sees through a synchronizer and takes with a flag of its own between accesses,
+or in the cycle that samples a new access, which it then starts one cycle later. Until the core
+sees the flag with no request open, it answers every request with an error and performs nothing. An
+access whose phase began in the pclk cycle that held a short reset is sampled and started before
+the notice can be seen, so it is refused. The first mend's four refusing cycles and the second
+mend's synchronizer of ``psel`` are gone.
 
 Run ``apb_reset_cut`` makes WCMD accesses of memories 9 and 10 right after a WDATA write, without a
 setup phase, with resets of two to six clk cycles at 34 offsets over the first two pclk cycles of
@@ -57,7 +69,7 @@ the access phase, and WDATA2, WCMD 9 and WCMD 10 accesses beginning at every nan
     cb9cf83   WCMD of memory 9, rst_n low 2.5 ns from 0.45 ns into it: Z
               WDATA2 beginning 1.6 ns after rst_n fell for 10.4 ns: W
               WCMD of memory 9, rst_n low 2 cycles ... steps of 0.6 ns: ZZZZZZZZZZZZZZZZZZZZZZZZZZZZZEEEEE
-    c783395   WCMD of memory 9, rst_n low 2.5 ns from 0.45 ns into it: E
+    mended    WCMD of memory 9, rst_n low 2.5 ns from 0.45 ns into it: E
               WCMD of memory 9, rst_n low 2 cycles ... steps of 0.6 ns: EEEEEEEEEEEEEEEEEEEEEEEEEEEEEEEEEE
               WCMD of memory 10, rst_n low 2 cycles ... steps of 0.6 ns: EEEEEEEEEEEEEEEEEEeeeeeeeeeeeeeeee
               WDATA2 beginning 0.3 ns after rst_n fell for 30.4 ns, in steps of 1.0 ns: EEEEEEEEEEEEEEEEEEEEEEEEEEEEEEEE
@@ -83,7 +95,7 @@ without ``pslverr`` and ``a`` a read that the core completed before the reset.
 ::
 
     cb9cf83   reads with rst_n low 2.96 ns ...: EKDDDDDDDDDEEEEEEEE!E!E!E!E!E!E!E! ... K!K!K!KKaaaaaaaaaaaa----
-    c783395   reads with rst_n low 2.96 ns ...: EEEEEEEEEEEEEEEEEEEE ... EEEaaaaaaEEEEEaaaaaaaaaaaaaaaaaa
+    mended    reads with rst_n low 2.96 ns ...: EEEEEEEEEEEEEEEEEEEE ... EEEaaaaaaEEEEEaaaaaaaaaaaaaaaaaa
 
 On the first mend the watch was quiet but a WCMD read whose acknowledge fell at the clk edge at
 which the core entered reset was judged cut. The interface counts such an access as ended, and the
@@ -93,9 +105,11 @@ Runs and what was not run
 =========================
 
 The twelve sign-off runs (eleven existing ones and ``pairs_and_crossing``, which runs
-``walk_pairs`` and the three new runs in turn) pass on the simulator, and ``signoff run --only
-lock,design,bench,coverage,mutants`` passes on c783395. In the sign-off bench the watch is absent,
+``walk_pairs`` and the three new runs in turn) pass on the simulator with the third mend, also with
+seeds 2 and 3 and at 689 ps for the reset runs. ``signoff run --only
+lock,design,bench,coverage,mutants`` passed on the second mend (c783395) and was run again on the
+third in the sign-off of the release. In the sign-off bench the watch is absent,
 because a bench may not look inside the block, so there a read that ends without ``pslverr`` after
-the reset began is counted, not judged. An access held by an APB reset, with a core reset that
-begins and ends while it is held, is performed after the reset. It is listed in the specification
-and has no run.
+the reset began is counted, not judged. The runs use clk faster than pclk only, so the case of a
+clk slower than half the pclk frequency, in which an access just after a reset may be refused, has
+no run.

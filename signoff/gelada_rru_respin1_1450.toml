@@ -77,14 +77,8 @@ reason = "The APB reset pin is asynchronous and enters a two-stage synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_sync.request_pclk*", "u_cfg_sync.acknowledge*", "reset_cfg*", "u_apb.engaged*"]
-reason = "The configuration request and the APB side's engaged flag enter clk, and the acknowledge and a copy of the core reset enter pclk, each through rru_sync2."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["psel"]
-to     = ["u_cfg_sync.u_select_sync.meta"]
-reason = "psel also enters clk at the core's own two-stage synchronizer, so that a core reset shorter than a pclk period still sees an access that pclk has not yet sampled."
+from   = ["u_cfg_sync.request_pclk*", "u_cfg_sync.acknowledge*", "reset_cfg*", "u_cfg.notice*", "u_apb.taken*"]
+reason = "The configuration request and the taken flag of the reset notice enter clk, and the acknowledge, a copy of the core reset and the reset notice enter pclk, each through rru_sync2."
 
 [[crossing]]
 scheme = "qualified"
