@@ -159,6 +159,8 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper
 source [file join [file dirname [info script]] hold_trim.tcl]
 trim_hold_chains
+source [file join [file dirname [info script]] hold_branch.tcl]
+buffer_short_branches
 
 foreach inst [$block getInsts] {
   if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
