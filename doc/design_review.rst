@@ -233,7 +233,7 @@ Each finding is given below with its outcome. No defect was found, and no RTL wa
        goes to a request or a token only with room, so no pass enters a full queue. No test
        reached a full queue at the limit (grant_boundary counted none), as eco/README.rst stated.
      - No issue. Covered by the gate proof and the overflow proof, and since by grant_boundary
-       with pclk at the core clock's period (eco/README.rst).
+       with pclk at half the core clock's period (eco/README.rst).
    * - R6
      - A write token keeps its priority, lowers ``head_pop`` in both merges and so ends both runs.
        It enters only with room in every queue. A token in a run delays the waiting request by up

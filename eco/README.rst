@@ -183,10 +183,11 @@ workload_mix13/14   the base workloads, which now fail below 880 requests per kc
 The queue is full at the limit only when a write token, an admitted request and a second token
 park a pass each while a loop fills. grant_boundary reaches this in each pipe with two table
 writes eleven core cycles apart, the first in the slot after an admitted request. APB issues
-commands that close together only with pclk at the core clock's period, far above its 100 MHz
-of operation, so the test runs pclk at that period for these loops alone. Since the crossing sets
-the first token's cycle, each pipe gets eight loops with the first command one cycle later in
-each, and the queue is full at the limit in the fourth. A change of more than about three cycles
+commands that close together only with pclk at half the core clock's period, far above its
+100 MHz of operation, because an access ends only once its handshake is back to zero. The test
+runs pclk at that period for these loops alone. Since the crossing sets the first token's cycle,
+each pipe gets eight loops with the first command one cycle later in each, and the queue is full
+at the limit in the fifth and sixth. A change of more than about three cycles
 in the loop's latency moves the hit out of the sweep, and ``make respin-bench`` then fails with
 "the queue was never full at the limit". At 100 MHz, commands are at least 27 core cycles apart,
 and the throughput model finds no slot held for want of room with one token or with two tokens
