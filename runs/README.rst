@@ -79,6 +79,15 @@ t1             cb9cf83+   sign-off [15]    +57.1       0       +3.1     n/a     
 t1             cb9cf83+   sign-off [15]    +6.1        0       +3.1     n/a         n/a    689 ps
 scan_enable_1  cb9cf83+   sign-off [15]    +70.1       0       +4.9     n/a         n/a    11,671 um2 cells
 scan_enable_1  cb9cf83+   sign-off [15]    +19.1       0       +4.9     n/a         n/a    689 ps
+crossing_1     b887ee6    sign-off [16]    -3939.4     -11906  +8.8     n/a         n/a    psel bound, 689 ps
+crossing_1     f4fefd5    sign-off [16]    +67.2       0       +3.9     0           0      sdc, exceptions fail
+crossing_1     47c63b8    sign-off [16]    +60.6       0       -1.0     0           0      hold at FF, 740 ps
+signoff_10     5216542    record [17]      +61.0       0       +4.3     0           0      11,684 um2 cells
+signoff_10     5216542    record [17]      +10.0       0       +4.3     0           0      689 ps
+signoff_10     5216542    record [17]      +60.9       0       +4.3     0           0      respin1, 740 ps
+signoff_10     5216542    record [17]      +9.9        0       +4.3     0           0      respin1, 689 ps
+signoff_10     5216542    record [17]      +60.0       0       +4.3     0           0      respin, 740 ps
+signoff_10     5216542    record [17]      +9.0        0       +4.3     0           0      respin, 689 ps
 =============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -121,10 +130,15 @@ sign-off command at 740 ps and 689 ps, with scan_en timed in the shift mode
 (runs/scan_enable_1.rst). scan_enable_1 is the release 1.4 base rebuilt
 byte for byte, and t1 a layout whose layout mode also timed the hold of
 scan_en into pclk, which was not kept.
+[16] Layouts of the APB crossing's mends (runs/crossing_1.rst): the flow's
+final report of the psel synchronizer's first layout, and sign-off groups on
+the two layouts that followed.
+[17] Whole sign-off with --record on a clean clone of 5216542, SIGNOFF PASS
+for all six configurations (runs/signoff_10.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -179,4 +193,8 @@ model_check_3.rst         the models' setup of m_exc_tready traced to the
                           slew at which the model writer holds other inputs
 scan_enable_1.rst         scan_en timed in the shift mode into both clocks,
                           and the input hold check extended to it
+crossing_1.rst            the trie position and the APB crossing against a
+                          core reset, the three mends and their runs
+signoff_10.rst            the record build of the mended RTL with scan_en
+                          timed, six configurations
 ========================  ===================================================
