@@ -19,40 +19,39 @@ cells: `respin1` carries the merge grant limit alone, and `respin` the grant
 limit and the blackhole target type. Each of the three layouts signs off at
 both grades, six configurations in all (`signoff/*.toml`).
 
-![Routed layout of the release 1.4 base](doc/layout.png)
+![Routed layout of the base](doc/layout.png)
 
 ## Targets and results
 
-The targets of the specification are listed below against the release
-sign-off of a clean build of commit 45f20ad by `make signoff`
-(runs/release_6.rst), whose figures equal those recorded by the build of
-9ba2853's inputs (runs/signoff.csv, commit 45f20ad), and the project's own
+The targets of the specification are listed below against the sign-off of
+a clean build of commit 5216542 by `make signoff SIGNOFF_FLAGS=--record`
+(runs/signoff_10.rst, figures in runs/signoff.csv), and the project's own
 checks on the same layouts. Where the respin revisions read the same as the
 base, the base's column holds for them.
 
 | Target | Specification | 1.35 GHz, base | 1.45 GHz, base | Respin revisions | Measured by |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +70.1 ps | +19.1 ps | respin1 +69.3 / +18.3 ps, respin +69.0 / +18.0 ps (740 / 689 ps) | sign-off, slack |
-| Hold at SS, TT and FF | 10 ps uncertainty | +4.9 ps worst, at FF (the same at both grades) | +4.9 ps worst, at FF | +4.9 ps | sign-off, slack |
-| Hold at the inputs | minimum delay 0 from the mean clock arrival | +8.2 ps worst at FF without port drivers (scan_in[7]), +10.3 ps with them; every input, corner and mode | the same | respin1 +7.9 / +10.1 ps, respin +8.8 / +11.0 ps | make check-input-hold |
-| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +235.3 / +234.1 ps (pipe 0 / pipe 1) | +184.3 / +183.1 ps | respin1 keeps +138.7 / +135.7 ps at 689 ps, respin +140.1 / +135.6 ps | scripts/respin_slack.tcl (runs/release_6.rst) |
-| APB clock and scan shift | 100 MHz, asynchronous | met in func and shift | met | met | sign-off, slack |
-| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 13.6 ps of the mean arrival | met | met | sign-off, sdc and clocks |
-| Core insertion delay | at most 380 ps | 316 ps (sign-off), 335 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Core skew | at most 60 ps | 34.5 ps (sign-off), 52 ps at SS over flops and macro pins, 38 at FF, 40 at TT | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +61.0 ps | +10.0 ps | respin1 +60.9 / +9.9 ps, respin +60.0 / +9.0 ps (740 / 689 ps) | sign-off, slack |
+| Hold at SS, TT and FF | 10 ps uncertainty | +4.3 ps worst, at FF (the same at both grades) | +4.3 ps worst, at FF | +4.3 ps | sign-off, slack |
+| Hold at the inputs | minimum delay 0 from the mean clock arrival | +10.5 ps worst at FF without port drivers (scan_in[7]); every input, clock, corner and mode, scan_en in shift included | the same | respin1 +10.6 ps, respin +10.6 ps | make check-input-hold |
+| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +225.3 / +227.4 ps (pipe 0 / pipe 1) | +174.3 / +176.4 ps | respin1 keeps +67.9 / +82.9 ps at 689 ps, respin +73.1 / +82.1 ps | scripts/respin_slack.tcl (runs/signoff_10.rst) |
+| APB clock and scan shift | 100 MHz, asynchronous | met in func and shift, scan_en timed in shift into both clocks | met | met | sign-off, slack |
+| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 18.2 ps of the mean arrival | met | met | sign-off, sdc and clocks |
+| Core insertion delay | at most 380 ps | 311 ps (sign-off), 329 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Core skew | at most 60 ps | 36.1 ps (sign-off), 53 ps at SS over flops and macro pins, 38 at FF, 43 at TT | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
 | Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.4% placed, 64.7% in the final layout | the same | unchanged (frozen) | scripts/check_floorplan.tcl, scripts/cell_report.tcl; sign-off, goals and frozen |
 | Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | the same | unchanged (frozen) | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | 10.6% | the same | the same | scripts/cell_report.tcl |
-| Power on the workload at TT | estimate | 224.2 mW | 240.4 mW | 224.2 / 240.4 mW | sign-off, power |
-| Static IR drop | 3% per rail | VDD 2.01%, VSS 2.00% | VDD 2.17%, VSS 2.16% | VDD 2.17%, VSS 2.16% at 689 ps, 2.01% and 2.01% at 740 ps | sign-off, ir |
+| SLVT share | at most 32% of cells | 13.6% | the same | the same | scripts/cell_report.tcl |
+| Power on the workload at TT | estimate | 223.0 mW | 239.1 mW | 223.0 / 239.2 mW | sign-off, power |
+| Static IR drop | 3% per rail | 2.01% | 2.16% | 2.01% at 740 ps, 2.16% at 689 ps | sign-off, ir |
 | Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | the same in cycles | the same | testbench |
 | Direct hit without contention | at most 40 cycles | 28 | 28 | 28 | testbench |
 | Four-pass request | within the 128 reorder entries | 103 cycles | 103 cycles | 103 cycles | testbench |
-| Size | about 78,000 cells, 25 macros | 56,097 synthesized, 67,572 placed, 25 macros | the same | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
-| Scan | full scan, 16 chains, clock gating | 18,857 scan flops on 16 chains, shift simulated | the same | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
+| Size | about 78,000 cells, 25 macros | 55,926 synthesized, 67,127 placed, 25 macros | the same | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
+| Scan | full scan, 16 chains, clock gating | 18,866 scan flops on 16 chains, shift simulated | the same | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | sign-off |
-| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | | respin1: 26 gates, XOR identical on 40 layers, 38 nets routed differently from the base; respin: 26 and 10 gates, 62 nets | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
-| Verification | bench, coverage, mutants, gate-level runs | 11 runs, 100% lines and branches, all mutants caught | the same at 689 ps | 12 runs, the grant bench under the merge watch, the blackhole case in respin | sign-off, bench, coverage, mutants, gatesim; make respin |
+| Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | | respin1: 26 gates, XOR identical on 40 layers; respin: 26 and 10 gates | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
+| Verification | bench, coverage, mutants, gate-level runs | 12 runs (the trie depth, APB crossing against core resets and response hold in one), coverage and mutants pass | the same at 689 ps | 13 runs, the grant bench under the merge watch, the blackhole case in respin | sign-off, bench, coverage, mutants, gatesim; make respin |
 | Equivalence | routed netlist equal to the RTL | routed against synthesized proved by sign-off; RTL against synthesized by `make equivalence` (a CI step) | the same | the respins' three-job proof | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
 
 Power and the IR drop are estimates: the macros' views are abstract and
@@ -64,90 +63,66 @@ level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-The main branch holds the release 1.4 layout, which takes back the hold
-buffers and clock power that release 1.3 spent at the same outline, pins,
-macros, grid, RTL and constraints. The sign-off command signs it off at both
-speed grades for all six configurations: the build of 9ba2853's inputs
-that recorded its figures (committed in 45f20ad) and a clean clone of 45f20ad, with build/ linked
-to an empty folder, running plain `make signoff`, whose `SIGNOFF_FLAGS`
-default to `--release`, both gave SIGNOFF PASS for every configuration, and
-each release run's record check passed against runs/signoff.csv
-(runs/release_6.rst). Every own check of the three layouts passed but one:
-floorplan, cells and SLVT share, clock insertion and skew at every corner,
-scan shift, the four-state reset check, hold at every input with and
-without drivers, for each respin revision the layer XOR, the spare-cell
-map, the grant bench, the proofs of its spare gates and the equivalence
-with its patched RTL, and the views' file checks and grade checks (the
-grade checks in the recording build). The timing
-models' port check fails on all three layouts: the SS and TT models give
-`m_exc_tready` a setup 0.74 and 0.58 ps away from the flat block's, against
-a bar of 0.5 ps, while every other input agrees within 0.05 ps. So the clean
-`make signoff` ended with exit 2 after 107.8 minutes, and **release 1.4 is
-not marked**.
+The main branch holds the release 1.4 layout flow with three RTL faults
+mended and `scan_en` timed in sign-off:
 
-Against release 1.3 the layout keeps the outline, pins, macros, grid, RTL,
-constraints, scan chains and spares, and changes the clock tree and the hold
-repair (runs/hold_2.rst):
+* A trie level that starts at key bit 256 or above read key bits again,
+  because the eight-bit key position wrapped. The position now stops once
+  it passes bit 127, where the window reads zeros (runs/crossing_1.rst).
+* An APB access that met a short core reset could be performed after the
+  reset on the cleared registers, with `pslverr` 0, and a core reset rewrote
+  the response while pclk sampled it. An access now ends only once its
+  handshake is back to zero, the core keeps a notice of each reset and
+  refuses every request until the APB side has taken it between accesses,
+  and the acknowledge and response take no core reset (specification, APB
+  crossing; runs/crossing_1.rst). New bench runs fail on the old RTL and
+  pass on the new.
+* The shift mode now times `scan_en` into every scan enable and clock-gate
+  test enable of both clocks (runs/scan_enable_1.rst).
+* The timing models' port check compares each input's setup with the other
+  inputs at the models' side slew, as the model writer times it, which
+  removes the 0.74 ps difference at `m_exc_tready` (runs/model_check_3.rst).
+* The ECO on the routed layout puts a hold cell on the short input of a
+  short path where the repair cannot put one at the end point (a memory
+  address bit behind an adder whose carry comes from the decode).
 
-* Nearly all of release 1.3's hold buffers served memory inputs, on the
-  pins or behind one gate, and the repair set two cells where one would do
-  (a median of 33 ps of hold slack behind a chain against the 4 ps margin).
-  The repair on global routes and on the routed layout is now followed by a
-  trim that shortens each chain from its far end while its worst path keeps
-  the margin and 1 ps more at both corners.
-* Each memory is clocked as early as the skew over flops and memory pins
-  allows, within the setup slack of the paths into its pins and at least
-  12 ps before its earliest capture register, in place of one bound of
-  44 ps on every memory (specification, clock structure). On the extracted
-  layout any clock head standing more than 53 ps before the latest
-  register pin is made weaker before the last repair.
-* A rib segment takes a delay cell once all its heads are early by 18 ps,
-  in place of 30, so 83 cells ahead of segment drivers (24 before) replace
-  692 cells in front of single heads.
-* Drawing the registers toward their clock heads shortened the leaf wire by
-  14% but added 449 hold buffers and took the skew to 55.7 ps, so it was not
-  kept.
+A clean clone of 5216542, with build/ linked to an empty folder, ran
+`make signoff SIGNOFF_FLAGS=--record` (runs/signoff_10.rst): SIGNOFF PASS
+for all six configurations, and every own check passed on all three layouts
+except the respin grant bench, whose full-queue loops no longer filled the
+queue because an APB access now takes longer. Running pclk at half the core
+period for those loops (140fb3c) makes grant_boundary, respin and
+grant_limit pass on the simulator, and its patch changes no layout. The
+release sign-off, plain `make signoff` checking these figures, has not been
+run on this tree, so **the design is not marked as a release** and the
+current release stays 1.3.
 
-The figures of release 1.3 and of the release 1.4 layout, from their
-recorded sign-off runs at both grades and the own scripts on the same
-layouts, are set side by side below.
-
-| Figure | Release 1.3 | Release 1.4 layout |
-|---|---|---|
-| Placed cells | 69,841 | 67,572 |
-| Cell area | 11,859 um2 | 11,671 um2 |
-| SLVT share | 13.3% | 10.6% |
-| Hold buffers | 2,998 (one for 6.3 flops) | 1,870 (one for 10.1 flops) |
-| Of them at memory pins, other head, input ports | 1,292, 1,167, 485 | 707, 683, 449 |
-| Clock tree cells, of them balancing delay cells | 3,770, 2,231 | 3,137, 1,598 |
-| Clock network power, 740 ps / 689 ps | 17.9 / 19.2 mW | 16.7 / 17.9 mW |
-| Power at TT on the workload, 740 ps / 689 ps | 226.0 / 242.3 mW | 224.2 / 240.4 mW |
-| Setup at SS, 740 ps / 689 ps | +61.0 / +10.0 ps | +70.1 / +19.1 ps |
-| Hold at FF | +4.0 ps | +4.9 ps |
-| IR drop, VDD / VSS at 689 ps | 2.17% / 2.27% | 2.17% / 2.16% |
-| Insertion and skew at SS over flops and macro pins | 334 ps, 54.2 ps | 335 ps, 52.2 ps |
-| `head_first` at 689 ps, base / respin1, pipe 0 / pipe 1 | +175.7 / +171.6 ps, +128.7 / +115.2 ps | +184.3 / +183.1 ps, +138.7 / +135.7 ps |
-
-CI (`.ci/run`, which installs its packages and runs `make ci`) was timed
-alone on a clean clone of b0de0e8 with an empty HOME, after the release
-run: `ci: 9 passed, 0 failed` in 14.3 minutes (858 s).
+CI (`.ci/run`, which installs its packages and runs `make ci`) was run on
+a clean clone of 5216542 with an empty HOME during the record build (see
+runs/signoff_10.rst for its tally).
 
 **Release 1.3** stays the current release, marked on commit 7347535 (tag
 release-1.3, runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
 runs/release_3.rst), **release 1.1** on 5c3bfc3 (tag release-1.1,
 runs/release_2.rst) and **release 1.0** on 8043810 (tag release-1.0,
 runs/release_1.rst). `make signoff` on any of these commits still rebuilds
-it.
+it. The release 1.4 layout of 45f20ad (runs/release_6.rst) was not marked.
 
 Open:
 
-* The timing models of the release 1.4 layout give `m_exc_tready` a setup
-  0.74 ps (SS) and 0.58 ps (TT) away from the flat block's, beyond the port
-  check's 0.5 ps bar, on all three layouts. Its worst path runs from the
-  input buffer through five gates and a hold buffer into
-  `u_exc_out.valid` and keeps 84 ps of setup at SS at 740 ps; every other
-  input agrees within 0.05 ps. The cause is not traced, so `make signoff`
-  ends with exit 2 and release 1.4 is not marked.
+* The release sign-off (plain `make signoff`) of this tree has not run. The
+  record build took about 2 h 15 min, of which the gate-level runs of the
+  new combined bench run took 34 minutes in each sign-off configuration.
+* An APB access held by an APB reset, or one that begins within four pclk
+  and four clk cycles after the core leaves reset, may end with `pslverr`
+  and no effect. With clk slower than half the pclk frequency an access
+  just after a reset may be refused; no run covers that ratio. In the
+  sign-off bench the response watch is absent (a bench may not look inside
+  the block), so there reads that end without `pslverr` after the reset
+  began are counted, not judged.
+* Setup at 689 ps is +10.0 ps in the base against +19.1 ps on the layout of
+  45f20ad, and `head_first` keeps +174.3 ps in the base, while the respin
+  revisions keep +67.9 ps and more through it.
 * The leaf wiring of the clock is not shortened by placement. The one way
   tried (runs/hold_2.rst, h5) cost more hold buffers and skew than the
   0.85 pF of leaf wire it saved.
@@ -155,7 +130,7 @@ Open:
   delay cell is 23 ps and the size of its head reaches about 5 ps before
   the memory's clock pin sees a slower edge than the limit.
 * The grant bench reaches the queue full at the limit only with the APB
-  clock at the core clock's period, since two table writes must enter
+  clock at half the core clock's period, since two table writes must enter
   eleven cycles apart. At the specified 100 MHz the throughput model finds
   no such case for this traffic, which is not proven for all traffic
   (eco/README.rst).
