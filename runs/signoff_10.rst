@@ -78,6 +78,12 @@ checks passed on each::
 
 So ``make signoff`` ended with exit 2, at the grant bench alone.
 
+CI
+==
+
+``.ci/run`` on another clean clone of 5216542 with an empty HOME, started while the record build
+ran its own checks, ended with ``ci: 9 passed, 0 failed`` in about 19 minutes.
+
 What was not run
 ================
 

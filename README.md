@@ -97,9 +97,9 @@ release sign-off, plain `make signoff` checking these figures, has not been
 run on this tree, so **the design is not marked as a release** and the
 current release stays 1.3.
 
-CI (`.ci/run`, which installs its packages and runs `make ci`) was run on
-a clean clone of 5216542 with an empty HOME during the record build (see
-runs/signoff_10.rst for its tally).
+CI (`.ci/run`, which installs its packages and runs `make ci`) ran on a
+clean clone of 5216542 with an empty HOME, beside the last part of the
+record build: `ci: 9 passed, 0 failed` in about 19 minutes.
 
 **Release 1.3** stays the current release, marked on commit 7347535 (tag
 release-1.3, runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
