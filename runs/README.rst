@@ -88,6 +88,12 @@ signoff_10     5216542    record [17]      +60.9       0       +4.3     0       
 signoff_10     5216542    record [17]      +9.9        0       +4.3     0           0      respin1, 689 ps
 signoff_10     5216542    record [17]      +60.0       0       +4.3     0           0      respin, 740 ps
 signoff_10     5216542    record [17]      +9.0        0       +4.3     0           0      respin, 689 ps
+release_7      072bb8f    release [18]     +61.0       0       +4.3     0           0      11,684 um2 cells
+release_7      072bb8f    release [18]     +10.0       0       +4.3     0           0      689 ps
+release_7      072bb8f    release [18]     +60.9       0       +4.3     0           0      respin1, 740 ps
+release_7      072bb8f    release [18]     +9.9        0       +4.3     0           0      respin1, 689 ps
+release_7      072bb8f    release [18]     +60.0       0       +4.3     0           0      respin, 740 ps
+release_7      072bb8f    release [18]     +9.0        0       +4.3     0           0      respin, 689 ps
 =============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -135,10 +141,14 @@ final report of the psel synchronizer's first layout, and sign-off groups on
 the two layouts that followed.
 [17] Whole sign-off with --record on a clean clone of 5216542, SIGNOFF PASS
 for all six configurations (runs/signoff_10.rst).
+[18] Plain ``make signoff`` (``--release``) on a clean clone of 072bb8f,
+layouts byte-identical to [17], SIGNOFF PASS for all six configurations
+with each record check passing, and every own check and the views passing:
+the release runs of release 1.5 (runs/release_7.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst and the release records release_1.rst to release_6.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst and the release records release_1.rst to release_7.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -197,4 +207,6 @@ crossing_1.rst            the trie position and the APB crossing against a
                           core reset, the three mends and their runs
 signoff_10.rst            the record build of the mended RTL with scan_en
                           timed, six configurations
+release_7.rst             the release runs of release 1.5, the layouts of
+                          signoff_10
 ========================  ===================================================
