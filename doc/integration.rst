@@ -114,15 +114,16 @@ The port budgets of section 4 count from the mean clock arrival at the block's r
 the ``clk`` pin. The parser and the packet editor must therefore be clocked at the time at which
 ``clk`` reaches the registers inside the block. The top delivers ``clk`` to the block's pin earlier
 than to the parser and the editor by the block's insertion delay. The figures to balance against
-are given below, from run release_6, the base's sign-off at 740 ps in the recording build of
-release 1.4. They are replaced when a later sign-off run is recorded.
+are given below, from run release_7, the base's sign-off at 740 ps in the release build of
+release 1.5. They are replaced when a later sign-off run is recorded.
 
 =========================================================  ==========  ==========================
 Figure                                                     Value       Run
 =========================================================  ==========  ==========================
-Clock latency at SS                                        316 ps      release_6
-Clock skew                                                 34.5 ps     release_6
-Spread of the port registers about the mean arrival        13.6 ps     release_6
+Clock latency at SS                                        311 ps      release_7
+Clock skew                                                 36.1 ps     release_7
+Spread of the port registers about the mean arrival        11.4 ps     release_7
+Spread of every scan flop about the mean arrival (shift)   18.2 ps     release_7
 =========================================================  ==========  ==========================
 
 Each timing model carries the insertion delay of its own corner as the clock tree path of ``clk``
@@ -170,12 +171,12 @@ without clock latency.
 
 Every input meets hold at SS, TT and FF, in the func and shift modes, both with these drivers and
 with none, against its minimum delay of 0 from the mean clock arrival and the 10 ps hold
-uncertainty (``make check-input-hold`` in run release_6). The layout repairs the registers that
+uncertainty (``make check-input-hold`` in run release_7). The layout repairs the registers that
 capture input ports without the drivers, so their hold does not rest on the driver's delay, and a
 top may drive any input with any cell. Without drivers, the closest input at FF is ``scan_in[7]``
-(+8.2 ps), and the request ports have +10.8 ps. The timing models give the same hold constraints within 0.01 ps
-(``make views``). In the shift mode ``scan_en`` keeps +86.9 ps into the scan enables of the core
-and +148.4 ps into those of chain 15 at FF without drivers (run scan_enable_1).
+(+10.5 ps), and the request ports have +11.3 ps. The timing models give the same hold constraints within 0.01 ps
+(``make views``). In the shift mode ``scan_en`` keeps +94.7 ps into the scan enables of the core
+and +146.0 ps into those of chain 15 at FF without drivers (run release_7).
 
 
 Resets and APB
@@ -239,19 +240,19 @@ block, and the top joins the supplies from above the M9 straps.
 IR drop
 -------
 
-The static drop of run signoff_7 (release 1.1) is given below, against the limit of 3% of the
+The static drop of run release_7 (release 1.5) is given below, against the limit of 3% of the
 supply on each rail. The sign-off fed each net over all its M9 pins, at the power of the workload
-at TT (225.1 mW). Each macro was counted at its Liberty power with the specification's per-macro
-figure added, 163.7 mW for the 25 macros, which is far above the specification's own 54.5 mW, so
-the drop is an upper estimate. The drop of respin1 and of respin is the same to 0.01% (run
-respin_4).
+at TT (223.0 mW at 1.35 GHz, 239.1 mW at 1.45 GHz). Each macro was counted at its Liberty power
+with the specification's per-macro figure added, 163.7 mW for the 25 macros at 1.35 GHz, which is
+far above the specification's own 54.5 mW, so the drop is an upper estimate. The drop of respin1
+and of respin is the same to 0.01%.
 
-====  =======  =====
-Net   Drop     Limit
-====  =======  =====
-VDD   2.79%    3%
-VSS   2.63%    3%
-====  =======  =====
+====  ========  ========  =====
+Net   1.35 GHz  1.45 GHz  Limit
+====  ========  ========  =====
+VDD   2.01%     2.16%     3%
+VSS   1.91%     2.05%     3%
+====  ========  ========  =====
 
 These figures are the block's own drop, from its M9 pins to its cells, and the drop of the chip's
 grid comes on top. A top that feeds the straps at a few points, such as bumps, sees more drop
@@ -364,14 +365,14 @@ signoff_8).
 
 The reset inputs ``rst_n`` and ``presetn`` are bounded by the core period (740 ps, or 689 ps at the
 1.45 GHz grade) to their synchronizers with the clock latency ignored. The model's setup of these pins counts from the clock pin and holds the
-synchronizer's clock latency (280 ps for ``rst_n`` at SS), which the same bound on the model no
+synchronizer's clock latency (267 ps for ``rst_n`` at SS in the base of release 1.5), which the same bound on the model no
 longer takes off, so that bound is looser by the latency. A top that keeps the bound must take the
 model's ``max_clock_tree_path`` of the pin's clock off the period. The model check lists both pins
 for this cause and passes them only where the difference is the latency within the bar.
 
 The model writer leaves out timing arcs between two outputs of one cell. The only such arc in the
-block is the full adder's carry to its sum (``FAx1`` ``CON`` to ``SN``, 465 cells in the base of
-release 1.3), so a path through an adder's carry and then its sum is timed in the model by the
+block is the full adder's carry to its sum (``FAx1`` ``CON`` to ``SN``, 451 cells in the base of
+release 1.5), so a path through an adder's carry and then its sum is timed in the model by the
 adder's direct arcs alone, which are shorter. The flat session of the model check also times the
 block with those arcs disabled, and only ``m_res_tready`` moves: at FF its worst setup path runs
 through two adders into ``u_encap.credits[1]``, and the FF model's setup of the pin is 0.86 ps
@@ -380,16 +381,18 @@ respin (run release_5). The model's worst path there is the next endpoint, a clo
 the output queue. At SS and TT another path into the credit logic is worse, and the models agree
 with the flat figures. A top that times ``m_res_tready`` from the FF model of release 1.3 takes 1.01 ps more setup
 margin at that pin; the pin has about 190 ps of setup slack at FF (run model_check_2). On the
-layout of release 1.4 the pin's models agree with the flat block within the bar, and the check no
-longer lists it.
+layouts of release 1.4 and 1.5 the pin's models agree with the flat block within the bar, and the
+check no longer lists it.
 
 Because the model writer holds the other data inputs at the side slew when it times an input's
 setup, an input whose worst path meets another input at a gate is timed with that input's slowest
-edge. In the base of release 1.4 only the setup of ``m_exc_tready`` moves so by more than 0.05 ps.
-``m_res_tready`` enters its worst path at the gate after its input buffer, and the
-models' setup of the pin is 0.73 ps (SS), 0.58 ps (TT) and 0.25 ps (FF) above that of the block
-with ideal inputs (run model_check_3). A top that drives ``m_res_tready`` with an ordinary slew may
-take that much setup margin back at ``m_exc_tready``. The model check's summary gives the largest
+edge. In the base of release 1.4 only the setup of ``m_exc_tready`` moved so by more than 0.05 ps:
+``m_res_tready`` enters the worst path of ``m_exc_tready`` at the gate after its input buffer, and
+the models' setup of ``m_exc_tready`` was 0.73 ps (SS), 0.58 ps (TT) and 0.25 ps (FF) above that
+of the block with ideal inputs (run model_check_3). In the base of release 1.5 the largest such
+figure is again at ``m_exc_tready``, +0.18 ps at SS and +0.08 ps at TT and FF (run release_7). A
+top that drives ``m_res_tready`` with an ordinary slew may take that much setup margin back at
+``m_exc_tready``. The model check's summary gives the largest
 such figure at each corner.
 
 The models leave out the path exceptions that name an end point, which are the bounds of one core
