@@ -23,18 +23,20 @@ both grades, six configurations in all (`signoff/*.toml`).
 
 ## Targets and results
 
-The targets of the specification are listed below against the sign-off of
-a clean build of commit 5216542 by `make signoff SIGNOFF_FLAGS=--record`
-(runs/signoff_10.rst, figures in runs/signoff.csv), and the project's own
-checks on the same layouts. Where the respin revisions read the same as the
-base, the base's column holds for them.
+The targets of the specification are listed below against the release
+sign-off of release 1.5: plain `make signoff` on a clean clone of commit
+072bb8f (runs/release_7.rst), whose layouts and figures are byte for byte
+and digit for digit those recorded from 5216542 in runs/signoff_10.rst and
+runs/signoff.csv, and the project's own checks on the same layouts. Where
+the respin revisions read the same as the base, the base's column holds for
+them.
 
 | Target | Specification | 1.35 GHz, base | 1.45 GHz, base | Respin revisions | Measured by |
 |---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +61.0 ps | +10.0 ps | respin1 +60.9 / +9.9 ps, respin +60.0 / +9.0 ps (740 / 689 ps) | sign-off, slack |
 | Hold at SS, TT and FF | 10 ps uncertainty | +4.3 ps worst, at FF (the same at both grades) | +4.3 ps worst, at FF | +4.3 ps | sign-off, slack |
 | Hold at the inputs | minimum delay 0 from the mean clock arrival | +10.5 ps worst at FF without port drivers (scan_in[7]); every input, clock, corner and mode, scan_en in shift included | the same | respin1 +10.6 ps, respin +10.6 ps | make check-input-hold |
-| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +225.3 / +227.4 ps (pipe 0 / pipe 1) | +174.3 / +176.4 ps | respin1 keeps +67.9 / +82.9 ps at 689 ps, respin +73.1 / +82.1 ps | scripts/respin_slack.tcl (runs/signoff_10.rst) |
+| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +225.3 / +227.4 ps (pipe 0 / pipe 1) | +174.3 / +176.4 ps | respin1 keeps +67.9 / +82.9 ps at 689 ps, respin +73.1 / +82.1 ps | scripts/respin_slack.tcl on the databases of runs/signoff_10.rst, which release_7 rebuilt byte for byte |
 | APB clock and scan shift | 100 MHz, asynchronous | met in func and shift, scan_en timed in shift into both clocks | met | met | sign-off, slack |
 | Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 18.2 ps of the mean arrival | met | met | sign-off, sdc and clocks |
 | Core insertion delay | at most 380 ps | 311 ps (sign-off), 329 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
@@ -63,8 +65,17 @@ level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-The main branch holds the release 1.4 layout flow with three RTL faults
-mended and `scan_en` timed in sign-off:
+**Release 1.5 is signed off.** A clean clone of commit 072bb8f, with build/
+linked to an empty folder, ran plain `make signoff` (`--release`) in 120
+minutes with no error (runs/release_7.rst): SIGNOFF PASS for all six
+configurations, each record check passing against runs/signoff.csv, and
+every own check and the hand-off views with their model and grade checks
+passing on all three layouts, the respin grant bench included. The release
+is marked on the commit that brings this status (tag release-1.5), which
+changes records and documents alone after 072bb8f.
+
+Release 1.5 is the release 1.4 layout flow with three RTL faults mended
+and `scan_en` timed in sign-off:
 
 * A trie level that starts at key bit 256 or above read key bits again,
   because the eight-bit key position wrapped. The position now stops once
@@ -75,44 +86,35 @@ mended and `scan_en` timed in sign-off:
   handshake is back to zero, the core keeps a notice of each reset and
   refuses every request until the APB side has taken it between accesses,
   and the acknowledge and response take no core reset (specification, APB
-  crossing; runs/crossing_1.rst). New bench runs fail on the old RTL and
-  pass on the new.
-* The shift mode now times `scan_en` into every scan enable and clock-gate
-  test enable of both clocks (runs/scan_enable_1.rst).
+  crossing; runs/crossing_1.rst). The bench runs trie_depth, apb_reset_cut
+  and apb_response_hold fail on the old RTL and pass on the new; sign-off's
+  gate-level list runs them with walk_pairs as one run, pairs_and_crossing.
+* The shift mode times `scan_en` into every scan enable and clock-gate test
+  enable of both clocks (runs/scan_enable_1.rst).
 * The timing models' port check compares each input's setup with the other
-  inputs at the models' side slew, as the model writer times it, which
-  removes the 0.74 ps difference at `m_exc_tready` (runs/model_check_3.rst).
+  inputs at the models' side slew, as the model writer times it
+  (runs/model_check_3.rst).
 * The ECO on the routed layout puts a hold cell on the short input of a
   short path where the repair cannot put one at the end point (a memory
   address bit behind an adder whose carry comes from the decode).
+* The respin grant bench runs pclk at half the core period for its
+  full-queue loops (eco/README.rst).
 
-A clean clone of 5216542, with build/ linked to an empty folder, ran
-`make signoff SIGNOFF_FLAGS=--record` (runs/signoff_10.rst): SIGNOFF PASS
-for all six configurations, and every own check passed on all three layouts
-except the respin grant bench, whose full-queue loops no longer filled the
-queue because an APB access now takes longer. Running pclk at half the core
-period for those loops (140fb3c) makes grant_boundary, respin and
-grant_limit pass on the simulator, and its patch changes no layout. The
-release sign-off, plain `make signoff` checking these figures, has not been
-run on this tree, so **the design is not marked as a release** and the
-current release stays 1.3.
+CI (`.ci/run`, which installs its packages and runs `make ci`) passed on
+072bb8f in 1,011 s when that commit reached the main branch, and on a clean
+clone of 5216542 with an empty HOME (`ci: 9 passed, 0 failed`,
+runs/signoff_10.rst).
 
-CI (`.ci/run`, which installs its packages and runs `make ci`) ran on a
-clean clone of 5216542 with an empty HOME, beside the last part of the
-record build: `ci: 9 passed, 0 failed` in about 19 minutes.
-
-**Release 1.3** stays the current release, marked on commit 7347535 (tag
-release-1.3, runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
+Earlier releases: **release 1.3** on commit 7347535 (tag release-1.3,
+runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
 runs/release_3.rst), **release 1.1** on 5c3bfc3 (tag release-1.1,
 runs/release_2.rst) and **release 1.0** on 8043810 (tag release-1.0,
 runs/release_1.rst). `make signoff` on any of these commits still rebuilds
-it. The release 1.4 layout of 45f20ad (runs/release_6.rst) was not marked.
+it. The release 1.4 layout of 45f20ad (runs/release_6.rst) was signed off
+but never marked, and carries the faults that release 1.5 mends.
 
 Open:
 
-* The release sign-off (plain `make signoff`) of this tree has not run. The
-  record build took about 2 h 15 min, of which the gate-level runs of the
-  new combined bench run took 34 minutes in each sign-off configuration.
 * An APB access held by an APB reset, or one that begins within four pclk
   and four clk cycles after the core leaves reset, may end with `pslverr`
   and no effect. With clk slower than half the pclk frequency an access
@@ -120,6 +122,9 @@ Open:
   sign-off bench the response watch is absent (a bench may not look inside
   the block), so there reads that end without `pslverr` after the reset
   began are counted, not judged.
+* A sign-off pair of configurations takes about 32 minutes, bounded by the
+  gate-level runs (28 to 32 minutes in runs/release_7.rst), so
+  `make signoff` takes about two hours.
 * Setup at 689 ps is +10.0 ps in the base against +19.1 ps on the layout of
   45f20ad, and `head_first` keeps +174.3 ps in the base, while the respin
   revisions keep +67.9 ps and more through it.
