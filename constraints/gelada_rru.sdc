@@ -190,10 +190,10 @@ if {$sdc_mode eq "shift"} {
     set pclk_ends   [get_clocks pclk]
 }
 
-# Configuration accesses cross between the unrelated clocks. The request and the notice's taken flag enter clk through two-stage
-# synchronizers, and the access fields are held stable from the request's rise. One core period bounds these paths, so the fields settle before the request is seen.
+# Configuration accesses cross between the unrelated clocks. The request, the notice's taken flag and the restart enter clk through
+# two-stage synchronizers, and the access fields are held stable from the request's rise. One core period bounds these paths, so the fields settle before the request is seen.
 set_max_delay $async_bound -ignore_clock_latency -from $pclk_starts -to [get_clocks clk]
-# The acknowledge, the core reset copy and the reset notice enter pclk through two-stage synchronizers. The read data and error are held in clk,
+# The acknowledge, the core reset copy, the reset notice and the restart's echo enter pclk through two-stage synchronizers. The read data and error are held in clk,
 # through a core reset too, from the acknowledge's rise until the next request, the error bit changing only at the acknowledge's
 # fall, and pclk takes them once it sees that fall. The same bound of one core period applies.
 set_max_delay $async_bound -ignore_clock_latency -from [get_clocks clk] -to $pclk_ends

@@ -397,13 +397,20 @@ The first transfer after each reset has the outcomes below.
 - After a core reset, an APB access that begins within four ``pclk`` cycles and four ``clk``
   cycles after the core leaves reset may end with ``pslverr`` and no effect, because the APB
   side's copy of the core reset lags and the core refuses every request until the APB side has
-  taken its notice of the reset. A later access is performed normally. With ``pclk`` stopped, the ``pclk``
-  cycles count from its restart.
+  taken its notice of the reset. If the core entered the reset less than eight ``pclk`` cycles and
+  eight ``clk`` cycles after leaving an earlier one, the notice of the earlier one may still be on
+  its way, and the figure is eight ``pclk`` cycles and eight ``clk`` cycles. A later access is
+  performed normally. With ``pclk`` stopped, the ``pclk`` cycles count from its restart.
 - After a core reset shorter than a ``pclk`` period, the access that follows one cut by the reset is
   performed normally, even when it begins in the first ``pclk`` cycle after the cut access ended.
 - After an APB reset, an access that begins in the first ``pclk`` cycle after ``presetn`` rises is
   held with ``pready`` low until the APB side has left reset and the handshake has settled. It is
-  then performed normally.
+  then performed normally, unless a core reset meets the APB reset, that is unless the core is in
+  reset at any time from eight ``pclk`` cycles and eight ``clk`` cycles before ``presetn`` falls
+  until the APB side leaves reset. An access that begins from the fall of ``presetn`` until eight
+  ``pclk`` cycles and twelve ``clk`` cycles after the APB side leaves reset may then end with
+  ``pslverr`` and no effect, and one that begins while the core is in reset does, like any access
+  that begins in a core reset.
 
 Order left free
 ---------------

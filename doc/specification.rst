@@ -109,16 +109,30 @@ The acknowledge, read data and error take no core reset. They hold from the rise
 the core sees ``req`` low, and the read data until the next answer, so the pclk side can sample
 them after step 5's synchronizer. A core reset meets an access as follows.
 
-- The core performs nothing while it is in reset. Each core reset leaves a notice in the core,
-  which the pclk side sees through a synchronizer and takes with a flag of its own between
-  accesses. Until the core sees the flag, with no request open, it answers every request with an
-  error and performs nothing, because the access may have begun before the reset or during it,
-  when the registers held other values. The pclk side samples ``psel`` and ``penable`` only at
-  its edges, so an access phase can begin in a pclk cycle that holds a whole short core reset. Its
-  request is raised before the notice can be seen, and is refused.
-- The pclk side takes the notice in the cycle that samples a new access, and starts that access
-  one cycle later, so that the core clears the notice before the request arrives. An access that
-  was already waiting (after an APB reset) starts without taking it and is refused.
+- The core performs nothing while it is in reset. After each core reset it answers every request
+  with an error and performs nothing until the pclk side has taken a notice that the core gave
+  after leaving that reset, because the access may have begun before the reset or during it, when
+  the registers held other values. The pclk side samples ``psel`` and ``penable`` only at its
+  edges, so an access phase can begin in a pclk cycle that holds a whole short core reset.
+- The notice is a level that the core inverts and the pclk side takes by copying it into a taken
+  flag. Each crosses through a synchronizer. The core inverts the notice only while it equals the
+  flag as seen in clk, that is once its last value has been taken, so every take of the new value
+  is made after the inversion, whatever the delays. After a reset the core inverts it at its first
+  cycle out of reset, or as soon as the value before has been taken, and only the take of that
+  new value ends the refusal, once no request is open. A take made for an earlier reset, or during
+  this one, therefore never ends it.
+- The pclk side takes the notice whenever the notice that it sees differs from the flag, except
+  while an access waits to start, because that access may have begun before the reset. It starts
+  without the take and is refused. In the cycle that samples a new access it takes the notice
+  first and starts the access one cycle later, so that the core sees the flag before the request.
+  The request of an access already started when the notice is taken reaches the core first, and
+  is refused.
+- An APB reset clears the flag. So that the core never reads the cleared flag as a take, the pclk
+  side raises a restart signal in its reset, which the core sees through a synchronizer and echoes
+  back through another. While the core sees the restart, it holds the notice at zero and drops an
+  inversion not yet taken. The pclk side clears the flag once it sees the echo, lowers the restart
+  after its reset, and takes nothing until the echo has fallen, because a notice seen before that
+  may be older than the restart. This also gives the notice and the flag their first values.
 - A core reset while the core's handshake is open (``req`` or ``ack`` high) sets the error bit when
   ``ack`` falls, so an access that the core performed before the reset ends with ``pslverr``.
 - The pclk side keeps a two-flop copy of the core reset. While the copy is asserted, an access that
@@ -132,12 +146,12 @@ them after step 5's synchronizer. A core reset meets an access as follows.
 
 An access that begins while the core is in reset therefore ends with ``pslverr`` and has no
 effect, and an access in progress when the core enters reset ends with ``pslverr`` and has taken
-effect only if the core performed it before entering reset, for a core reset of any length and
-either clock's phase. The access counts as in progress until ``ack`` has fallen, and as ended if it
-falls at the edge at which the core enters reset. The pclk side can take the notice before it sees
-a request's ``ack`` fall only if the request's synchronizer lags the notice's by more than a pclk
-period, so with ``clk`` slower than half the pclk frequency an access that begins just after a
-reset may be refused, never performed wrongly.
+effect only if the core performed it before entering reset, for any sequence of core resets of
+two ``clk`` cycles or more, with or without an APB reset, at either clock's phase and any ratio
+of the two clocks. The access counts as in progress until ``ack`` has fallen, and as ended if it
+falls at the edge at which the core enters reset. An access that begins after the core has left
+reset is refused only while the notice is on its way, within the cycles that doc/interface.rst
+gives under First transfer after a reset, and never performed wrongly.
 
 
 Pipeline

@@ -301,7 +301,9 @@ module gelada_rru
   logic        apb_start;
   logic        apb_stop;
   logic        apb_taken;
+  logic        apb_restart;
   logic        notice_seen;
+  logic        restart_seen;
   logic        apb_acknowledged;
   logic [31:0] apb_read_data;
   logic        apb_error;
@@ -319,17 +321,21 @@ module gelada_rru
     .start         (apb_start),
     .stop          (apb_stop),
     .taken         (apb_taken),
+    .restart       (apb_restart),
     .acknowledged  (apb_acknowledged),
     .read_data     (apb_read_data),
     .error         (apb_error),
     .core_in_reset (core_in_reset),
-    .notice_seen   (notice_seen)
+    .notice_seen   (notice_seen),
+    .restart_seen  (restart_seen)
   );
 
   // ------------------------------------------------------- configuration
   logic        cfg_request;
   logic        cfg_notice;
   logic        cfg_taken_seen;
+  logic        cfg_restart_request;
+  logic        cfg_restart_echo;
   logic [15:0] cfg_address;
   logic [31:0] cfg_write_data;
   logic        cfg_write;
@@ -345,6 +351,7 @@ module gelada_rru
     .start             (apb_start),
     .stop              (apb_stop),
     .taken             (apb_taken),
+    .restart           (apb_restart),
     .address           (paddr),
     .write_data        (pwdata),
     .write             (pwrite),
@@ -354,12 +361,15 @@ module gelada_rru
     .error             (apb_error),
     .core_in_reset     (core_in_reset),
     .notice_seen       (notice_seen),
+    .restart_seen      (restart_seen),
     .clk               (clk),
     .core_reset        (reset_cfg),
     .reset_early       (core_reset),
     .request           (cfg_request),
     .notice            (cfg_notice),
     .taken_seen        (cfg_taken_seen),
+    .restart_request   (cfg_restart_request),
+    .restart_echo      (cfg_restart_echo),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),
@@ -379,6 +389,8 @@ module gelada_rru
     .request           (cfg_request),
     .taken_seen        (cfg_taken_seen),
     .notice            (cfg_notice),
+    .restart_request   (cfg_restart_request),
+    .restart_echo      (cfg_restart_echo),
     .access_address    (cfg_address),
     .access_write_data (cfg_write_data),
     .access_write      (cfg_write),

@@ -15,11 +15,13 @@ module rru_apb (
   output logic        start,
   output logic        stop,
   output logic        taken,
+  output logic        restart,
   input  logic        acknowledged,
   input  logic [31:0] read_data,
   input  logic        error,
   input  logic        core_in_reset,
-  input  logic        notice_seen
+  input  logic        notice_seen,
+  input  logic        restart_seen
 );
 
   // ------------------------------------------------------------- states
@@ -45,12 +47,15 @@ module rru_apb (
   logic       finish;
   logic       error_out;
   logic       access_last;
+  logic       waiting;
+  logic       aligned;
   logic       take;
 
   // After a reset the request waits two cycles and for the acknowledge
   // to fall, because the acknowledge synchronizer holds an old value.
   assign access    = psel & penable & ~ready;
-  assign take      = notice_seen & ~taken & (state == IDLE) & ~(access & access_last);
+  assign waiting   = (state == IDLE) & access & access_last;
+  assign take      = (notice_seen != taken) & aligned & ~rst & ~waiting;
   assign start     = access & (state == IDLE) & ~core_in_reset & ~acknowledged & settle[1] & ~take;
   assign refuse    = access & (state == IDLE) & core_in_reset;
   assign stop      = (state == ASK) & (acknowledged | core_in_reset);
@@ -77,12 +82,14 @@ module rru_apb (
     end
   end
 
-  // The core keeps a notice of each reset and refuses every request until
-  // this side has taken it. It is taken between accesses, or in the cycle
-  // that samples a new access, which then starts one cycle later so that
-  // the core clears the notice before its request arrives. An access that
-  // was already waiting, as after an APB reset, starts without it and is
-  // refused, because it may have begun before the core reset.
+  // The core toggles its notice after each reset, once it is out of reset
+  // and has seen the previous toggle taken, and refuses every request until
+  // it sees this one taken. Taking copies the notice into the flag. It waits
+  // while an access is waiting to start, because that access may have begun
+  // before the reset; it is started without the take and refused. In the
+  // cycle that samples a new access the take comes first, and the access
+  // starts one cycle later, so that the core sees the flag before the
+  // request.
   always_ff @(posedge pclk) begin
     if (rst)
       access_last <= 1'b0;
@@ -91,11 +98,24 @@ module rru_apb (
   end
 
   always_ff @(posedge pclk) begin
-    if (rst | ~notice_seen)
+    if (restart & restart_seen)
       taken <= 1'b0;
     else if (take)
-      taken <= 1'b1;
+      taken <= notice_seen;
   end
+
+  // An APB reset clears the flag only once the core has seen the restart
+  // and holds its notice at zero, so that the core never reads the cleared
+  // flag as a take. Nothing is taken until the core has seen the restart
+  // end, because the notice seen before that may predate it.
+  always_ff @(posedge pclk) begin
+    if (rst)
+      restart <= 1'b1;
+    else if (restart_seen)
+      restart <= 1'b0;
+  end
+
+  assign aligned = ~restart & ~restart_seen;
 
   // core reset seen during the access
   always_ff @(posedge pclk) begin

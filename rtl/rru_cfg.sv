@@ -13,6 +13,8 @@ module rru_cfg
   input  logic                 request,
   input  logic                 taken_seen,
   output logic                 notice,
+  input  logic                 restart_request,
+  output logic                 restart_echo,
   input  logic [15:0]          access_address,
   input  logic [31:0]          access_write_data,
   input  logic                 access_write,
@@ -50,20 +52,50 @@ module rru_cfg
   state_t state;
   logic   encap_kind;
 
-  // Every core reset leaves a notice that holds until the APB side has
-  // taken it between accesses and no request is open. Until then the core
-  // answers every request with an error and performs nothing, because the
-  // access may have begun before the reset or during it, when the
-  // registers held other values. The APB side samples the bus only at pclk
-  // edges, so a synchronizer delay after the reset alone would miss an
+  // After every core reset the core refuses each request and performs
+  // nothing until the APB side has taken a notice given after the reset,
+  // because the access may have begun before the reset or during it, when
+  // the registers held other values. The APB side samples the bus only at
+  // pclk edges, so a synchronizer delay after the reset alone would miss an
   // access phase that began in the pclk cycle holding a short reset.
+  //
+  // The notice is a toggle that the APB side copies into its taken flag. It
+  // toggles only while it equals the flag as seen here, so every take of the
+  // new value was made after the toggle. The toggle after a reset is made
+  // out of reset, and only its take ends the refusal.
+  logic pending;
+  logic fresh;
+  logic match;
   logic live;
+
+  assign match = taken_seen == notice;
+
+  always_ff @(posedge clk) begin
+    if (restart_request)
+      notice <= 1'b0;
+    else if (~reset_early & pending & ~fresh & match)
+      notice <= ~notice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_early | restart_request)
+      fresh <= 1'b0;
+    else if (pending & match)
+      fresh <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset_early)
-      notice <= 1'b1;
-    else if (taken_seen & ~request & ~answered)
-      notice <= 1'b0;
+      pending <= 1'b1;
+    else if (~restart_request & fresh & match & ~request & ~answered)
+      pending <= 1'b0;
+  end
+
+  // An APB reset clears the taken flag. The notice is held at zero while the
+  // restart is seen, and the echo tells the APB side when the flag may be
+  // cleared and when the notice can be taken again.
+  always_ff @(posedge clk) begin
+    restart_echo <= restart_request;
   end
 
   assign live = request & ~reset_early;
@@ -122,8 +154,8 @@ module rru_cfg
   logic busy_done;
 
   assign idle_access = (state == IDLE) & live & ~answered;
-  assign refuse      = idle_access & notice;
-  assign new_access  = idle_access & ~notice;
+  assign refuse      = idle_access & pending;
+  assign new_access  = idle_access & ~pending;
   assign do_read     = new_access & ~access_write & known;
   assign do_write    = new_access & access_write & writable & ~(is_wcmd & mem_merged > MEM_ENCAP);
   assign write_wcmd  = do_write & is_wcmd;

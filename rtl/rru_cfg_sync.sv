@@ -7,6 +7,7 @@ module rru_cfg_sync (
   input  logic        start,
   input  logic        stop,
   input  logic        taken,
+  input  logic        restart,
   input  logic [15:0] address,
   input  logic [31:0] write_data,
   input  logic        write,
@@ -16,6 +17,7 @@ module rru_cfg_sync (
   output logic        error,
   output logic        core_in_reset,
   output logic        notice_seen,
+  output logic        restart_seen,
 
   input  logic        clk,
   input  logic        core_reset,
@@ -23,6 +25,8 @@ module rru_cfg_sync (
   output logic        request,
   input  logic        notice,
   output logic        taken_seen,
+  output logic        restart_request,
+  input  logic        restart_echo,
   output logic [15:0] access_address,
   output logic [31:0] access_write_data,
   output logic        access_write,
@@ -69,6 +73,12 @@ module rru_cfg_sync (
     .q   (notice_seen)
   );
 
+  rru_sync2 u_restart_echo_sync (
+    .clk (pclk),
+    .d   (restart_echo),
+    .q   (restart_seen)
+  );
+
   rru_sync2 u_reset_sync (
     .clk (pclk),
     .d   (core_reset),
@@ -86,6 +96,12 @@ module rru_cfg_sync (
     .clk (clk),
     .d   (taken),
     .q   (taken_seen)
+  );
+
+  rru_sync2 u_restart_sync (
+    .clk (clk),
+    .d   (restart),
+    .q   (restart_request)
   );
 
   // The acknowledge and the response take no core reset. They hold from

@@ -77,8 +77,9 @@ reason = "The APB reset pin is asynchronous and enters a two-stage synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_sync.request_pclk*", "u_cfg_sync.acknowledge*", "reset_cfg*", "u_cfg.notice*", "u_apb.taken*"]
-reason = "The configuration request and the taken flag of the reset notice enter clk, and the acknowledge, a copy of the core reset and the reset notice enter pclk, each through rru_sync2."
+from   = ["u_cfg_sync.request_pclk*", "u_cfg_sync.acknowledge*", "reset_cfg*", "u_cfg.notice*", "u_apb.taken*",
+          "u_apb.restart*", "u_cfg.restart_echo*"]
+reason = "The configuration request, the taken flag of the reset notice and the restart after an APB reset enter clk, and the acknowledge, a copy of the core reset, the reset notice and the echo of the restart enter pclk, each through rru_sync2."
 
 [[crossing]]
 scheme = "qualified"
