@@ -20,6 +20,20 @@ proc hold_branch_slack {pin delay corner} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# A port buffer or a respin cell is held, and takes no cell in front of it.
+proc hold_branch_held {pin} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 940 "Hold branches: no instance $name in the database."
+  }
+  return [$inst isDoNotTouch]
+}
+
 proc buffer_short_branches {} {
   set margin [expr {$::env(HOLD_SLACK_MARGIN) + 1.0}]
   set corners $::env(CORNERS)
@@ -34,6 +48,7 @@ proc buffer_short_branches {} {
         if {[llength $points] < 3} continue
         set pin [get_property [lindex $points 1] pin]
         if {[get_property $pin direction] ne "input"} continue
+        if {[hold_branch_held $pin]} continue
         dict set pins [get_full_name $pin] $pin
       }
     }
