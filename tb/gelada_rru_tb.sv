@@ -2608,6 +2608,570 @@ module gelada_rru_tb;
     reg_expect(REG_ID, ID_VALUE, "ID after the cut reads");
   endtask
 
+  // ------------------------------------------------ resets near an access
+  // An access that begins within this many pclk cycles and as many clk
+  // cycles after the core leaves reset may be refused.
+  localparam int FIRST_TRANSFER_CYCLES = 4;
+
+  localparam int RESET_LOG_N = 32;
+
+  localparam int ACCESS_READ     = 0;
+  localparam int ACCESS_REGISTER = 1;
+  localparam int ACCESS_COMMAND  = 2;
+
+  localparam int EFFECT_NONE   = 0;
+  localparam int EFFECT_AFTER  = 1;
+  localparam int EFFECT_WRONG  = 2;
+  localparam int EFFECT_BEFORE = 3;
+
+  // Core reset intervals, from the second rising clk edge after rst_n falls
+  // to the third after it rises, with the acknowledge times that the
+  // response watch had seen when the core entered reset
+  real        reset_log_enter    [RESET_LOG_N];
+  real        reset_log_leave    [RESET_LOG_N];
+  real        reset_log_ack_rise [RESET_LOG_N];
+  real        reset_log_ack_fall [RESET_LOG_N];
+  int         reset_log_count    = 1;
+  int         reset_log_pending  = -1;
+  logic [1:0] reset_log_hist     = 2'b00;
+  bit         reset_log_in       = 1'b1;
+
+  initial begin
+    for (int i = 0; i < RESET_LOG_N; i++) begin
+      reset_log_enter[i]    = 0.0;
+      reset_log_leave[i]    = (i == 0) ? 1.0e12 : 0.0;
+      reset_log_ack_rise[i] = -1.0;
+      reset_log_ack_fall[i] = -1.0;
+    end
+  end
+
+  always @(posedge clk) begin : reset_log
+    bit in_reset;
+    int slot;
+    in_reset = (reset_log_hist !== 2'b11);
+    if (in_reset && !reset_log_in) begin
+      slot = reset_log_count % RESET_LOG_N;
+      reset_log_enter[slot]    = $realtime;
+      reset_log_leave[slot]    = 1.0e12;
+      reset_log_ack_rise[slot] = -1.0;
+      reset_log_ack_fall[slot] = -1.0;
+      reset_log_count          = reset_log_count + 1;
+      reset_log_pending        = slot;
+    end else if (!in_reset && reset_log_in) begin
+      reset_log_leave[(reset_log_count - 1) % RESET_LOG_N] = $realtime;
+    end
+    reset_log_in   = in_reset;
+    reset_log_hist = {reset_log_hist[0], rst_n | resets_blocked};
+  end
+
+  // The watch records a change at a rising edge on the falling edge after it.
+  always @(negedge clk) begin : reset_log_ack
+    if (reset_log_pending >= 0) begin
+      #0.01;
+      reset_log_ack_rise[reset_log_pending] = ack_rise_time;
+      reset_log_ack_fall[reset_log_pending] = ack_fall_time;
+      reset_log_pending = -1;
+    end
+  end
+
+  function automatic int reset_log_slot(input int back);
+    return (reset_log_count - 1 - back) % RESET_LOG_N;
+  endfunction
+
+  function automatic int reset_log_entries();
+    return (reset_log_count < RESET_LOG_N) ? reset_log_count : RESET_LOG_N;
+  endfunction
+
+  function automatic string reset_log_text(input real from_time, input real to_time);
+    string text;
+    int    slot;
+    text = "";
+    for (int back = reset_log_entries() - 1; back >= 0; back--) begin
+      slot = reset_log_slot(back);
+      if (reset_log_enter[slot] <= to_time && reset_log_leave[slot] >= from_time) begin
+        if (text != "")
+          text = {text, ", "};
+        text = {text, $sformatf("%0.3f to %0.3f ns", reset_log_enter[slot], reset_log_leave[slot])};
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // Outcomes that the rules allow to an access whose access phase began at
+  // begin_time, with no tolerance at the reset boundaries. Without the
+  // response watch, the acknowledge is taken as still high when a reset
+  // entered less than a pclk and two clk periods after the access phase
+  // began (a synchronizer of two flops each way) or more than four pclk
+  // cycles before pready.
+  function automatic bit crossing_allowed(input real  begin_time,
+                                          input real  end_time,
+                                          input int   access,
+                                          input logic err,
+                                          input int   effect);
+    real clk_ns;
+    real pclk_ns;
+    real window;
+    real prev_leave;
+    real first_enter;
+    int  first_slot;
+    int  slot;
+    bit  during;
+    bit  met;
+    bit  performable;
+    bit  open_at_reset;
+    clk_ns      = 2.0 * clk_half;
+    pclk_ns     = 2.0 * pclk_half;
+    window      = FIRST_TRANSFER_CYCLES * (pclk_ns + clk_ns);
+    prev_leave  = -1.0e12;
+    first_enter = 1.0e12;
+    first_slot  = 0;
+    during      = 1'b0;
+    met         = 1'b0;
+    for (int back = 0; back < reset_log_entries(); back++) begin
+      slot = reset_log_slot(back);
+      if (reset_log_enter[slot] <= begin_time) begin
+        if (reset_log_leave[slot] > begin_time)
+          during = 1'b1;
+        else if (reset_log_leave[slot] > prev_leave)
+          prev_leave = reset_log_leave[slot];
+      end else if (reset_log_enter[slot] <= end_time && reset_log_enter[slot] < first_enter) begin
+        met         = 1'b1;
+        first_enter = reset_log_enter[slot];
+        first_slot  = slot;
+      end
+    end
+
+    if (effect == EFFECT_WRONG || (err !== 1'b0 && err !== 1'b1))
+      return 1'b0;
+    if (during)
+      return err === 1'b1 && effect == EFFECT_NONE;
+    if (!met) begin
+      if (err === 1'b0)
+        return effect == EFFECT_AFTER;
+      return effect == EFFECT_NONE && begin_time - prev_leave <= window;
+    end
+
+    // The core takes a request at the earliest on the third clk edge after
+    // the access phase began, so only then can it perform it before a reset.
+    performable = first_enter > begin_time + 2.0 * clk_ns;
+    if (err === 1'b1)
+      return effect == EFFECT_NONE || (effect == EFFECT_BEFORE && performable);
+    if (watch_present)
+      open_at_reset = !(reset_log_ack_rise[first_slot] >= begin_time &&
+                        reset_log_ack_fall[first_slot] > reset_log_ack_rise[first_slot]);
+    else
+      open_at_reset = first_enter < begin_time + pclk_ns + 2.0 * clk_ns ||
+                      first_enter < end_time - 4.0 * pclk_ns;
+    if (!performable || open_at_reset)
+      return 1'b0;
+    return (access == ACCESS_READ) ? effect == EFFECT_AFTER : effect != EFFECT_AFTER;
+  endfunction
+
+  // An access phase that begins within a clk period of a reset boundary may
+  // also be refused, or performed with its effect.
+  function automatic string crossing_judge(input string what,
+                                           input real   begin_time,
+                                           input real   end_time,
+                                           input logic  done,
+                                           input logic  err,
+                                           input int    access,
+                                           input int    effect);
+    real   clk_ns;
+    bit    near;
+    bit    later;
+    bit    ok;
+    int    slot;
+    string letter;
+    string effect_text;
+    clk_ns = 2.0 * clk_half;
+    near   = 1'b0;
+    later  = 1'b0;
+    checks = checks + 1;
+    for (int back = 0; back < reset_log_entries(); back++) begin
+      slot = reset_log_slot(back);
+      if (reset_log_enter[slot] <= end_time) begin
+        if ((reset_log_enter[slot] - begin_time <= clk_ns && begin_time - reset_log_enter[slot] <= clk_ns) ||
+            (reset_log_leave[slot] - begin_time <= clk_ns && begin_time - reset_log_leave[slot] <= clk_ns))
+          near = 1'b1;
+        if (reset_log_enter[slot] > begin_time + clk_ns)
+          later = 1'b1;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("%s, access phase at %0.3f ns: access did not end", what, begin_time));
+      return "H";
+    end
+
+    ok = crossing_allowed(begin_time, end_time, access, err, effect) ||
+         crossing_allowed(begin_time + clk_ns, end_time, access, err, effect) ||
+         (near && !later && ((err === 1'b1 && effect == EFFECT_NONE) ||
+                             (err === 1'b0 && effect == EFFECT_AFTER)));
+    case (effect)
+      EFFECT_NONE:   begin letter = (err === 1'b1) ? "e" : "n"; effect_text = "no effect";                 end
+      EFFECT_AFTER:  begin letter = (err === 1'b1) ? "w" : "p"; effect_text = "its effect";                end
+      EFFECT_BEFORE: begin letter = "b";                        effect_text = "the table entry written"; end
+      default:       begin letter = "z";                        effect_text = "a value never written";   end
+    endcase
+    if (!ok) begin
+      fail($sformatf("%s, access phase at %0.3f ns, ended at %0.3f ns with pslverr %b and %s; core in reset %s",
+                     what, begin_time, end_time, err, effect_text,
+                     reset_log_text(begin_time - 2.0 * pclk_half, end_time)));
+      letter = letter.toupper();
+    end
+    return letter;
+  endfunction
+
+  // A table that the case leaves free defaults to a target with next hop
+  // 0x4444.
+  logic [7:0]   cross_table;
+  logic [7:0]   cross_target;
+  logic [7:0]   cross_encap;
+  logic [63:0]  cross_entry;
+  logic [127:0] cross_encap_data;
+  bit           cross_ready = 1'b0;
+
+  task automatic crossing_lookup(output int state);
+    logic [191:0] request;
+    logic [256:0] valid_word;
+    logic [256:0] invalid_word;
+    request      = own_request(16'hF000 | 16'(plan_count), plan_count[0], cross_table);
+    valid_word   = direct_result(request, cross_entry, cross_encap_data);
+    invalid_word = exception_result(request, REASON_NO_ROUTE, cross_table, 3'd1);
+    plan_add_either(request, valid_word, invalid_word, 0, 1'b0);
+    run_to(plan_count, 2000, "lookup of the target after a reset");
+    @(negedge clk);
+    state = (last_word === valid_word) ? 0 : (last_word === invalid_word) ? 1 : 2;
+  endtask
+
+  task automatic crossing_setup();
+    int state;
+    if (!cross_ready) begin
+      cross_table      = free_word(int'(MEM_ROOT));
+      cross_target     = free_word(int'(MEM_TARGET));
+      cross_encap      = free_word(int'(MEM_ENCAP));
+      cross_entry      = target_word(1'b1, TYPE_NEXT_HOP, 8'd0, cross_encap, 40'h00_0000_4444);
+      cross_encap_data = encap_pattern(8'h44);
+      table_write(MEM_ENCAP, cross_encap, cross_encap_data);
+      table_write(MEM_TARGET, cross_target, {64'd0, cross_entry});
+      table_write(MEM_ROOT, cross_table, root_word(root_half(1'b0, 8'd0, 7'd0, 1'b1, cross_target),
+                                                   root_half(1'b0, 8'd0, 7'd0, 1'b1, cross_target)));
+      cross_ready = 1'b1;
+      note($sformatf("table %h defaults to target %h with next hop 4444", cross_table, cross_target));
+    end
+    crossing_lookup(state);
+    if (state != 0)
+      fail("target of the reset trials not valid before them");
+  endtask
+
+  // Once the resets are over, a WDATA3 write that begins in the first pclk
+  // cycle after the refusal window must be performed. Read-backs of WDATA2
+  // and WCMD and a lookup of the target then show what the access did. A
+  // command performed after a reset writes the target with WDATA as reset,
+  // which is not valid.
+  task automatic crossing_readback(input  int          access,
+                                   input  logic [31:0] value,
+                                   output int          effect,
+                                   inout  string       probes);
+    real         window;
+    real         leave;
+    real         begin_time;
+    real         end_time;
+    logic [31:0] probe_value;
+    logic [31:0] probe_data;
+    logic [31:0] data2;
+    logic [31:0] command;
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    int          probe_effect;
+    int          state;
+
+    while (rst_n !== 1'b1 || rst_hist !== 3'b111)
+      @(posedge clk);
+    @(posedge clk);
+    rebase_armed = 1'b0;
+    wdata_known  = 1'b0;
+
+    window = FIRST_TRANSFER_CYCLES * 2.0 * (pclk_half + clk_half);
+    leave  = reset_log_leave[reset_log_slot(0)];
+    u_apb.idle(1);
+    while ($realtime + 2.0 * pclk_half <= leave + window)
+      u_apb.idle(1);
+    probe_value = 32'hC3C3_0000 | 32'(core_resets);
+    begin_time  = $realtime + 2.0 * pclk_half;
+    apb_access(1'b1, REG_WDATA0 + 16'd12, probe_value, 4'hF, rdata, err, done);
+    end_time    = $realtime;
+    reg_read(REG_WDATA0 + 16'd12, probe_data);
+    probe_effect = (probe_data === probe_value) ? EFFECT_AFTER : (probe_data === 32'd0) ? EFFECT_NONE : EFFECT_WRONG;
+    probes = {probes, crossing_judge("WDATA3 write after the refusal window", begin_time, end_time, done, err,
+                                     ACCESS_REGISTER, probe_effect)};
+
+    reg_read(REG_WDATA0 + 16'd8, data2);
+    reg_read(REG_WCMD, command);
+    crossing_lookup(state);
+    if (access == ACCESS_REGISTER) begin
+      if (command !== 32'd0 || state != 0)
+        effect = EFFECT_WRONG;
+      else
+        effect = (data2 === value) ? EFFECT_AFTER : (data2 === 32'd0) ? EFFECT_NONE : EFFECT_WRONG;
+    end else begin
+      if (data2 !== 32'd0)
+        effect = EFFECT_WRONG;
+      else if (command === {20'd0, MEM_TARGET, cross_target} && state == 1)
+        effect = EFFECT_AFTER;
+      else if (command === 32'd0 && state == 1)
+        effect = EFFECT_BEFORE;
+      else if (command === 32'd0 && state == 0)
+        effect = EFFECT_NONE;
+      else
+        effect = EFFECT_WRONG;
+    end
+
+    if (state != 0) begin
+      table_write(MEM_TARGET, cross_target, {64'd0, cross_entry});
+      crossing_lookup(state);
+      if (state != 0)
+        fail("target of the reset trials not restored");
+    end
+  endtask
+
+  // ------------------------------------------------- two core resets
+  real pair_delay_min = 1.0e12;
+  real pair_delay_max = -1.0e12;
+
+  // A first core reset, in half the trials met by an ID read, then a WDATA2
+  // write or a WCMD of memory 9 whose access phase begins delay pclk cycles
+  // after the core left it, and a second reset falling second_offset ns
+  // from that access phase.
+  task automatic pair_trial(input  int    access,
+                            input  real   second_offset,
+                            input  int    delay,
+                            input  real   first_low,
+                            input  int    second_cycles,
+                            input  bit    meeting,
+                            input  real   meeting_offset,
+                            inout  string outcomes,
+                            inout  string meetings,
+                            inout  string probes);
+    real         pclk_ns;
+    real         clk_ns;
+    real         start;
+    real         first_fall;
+    real         first_leave;
+    real         target_time;
+    real         main_begin;
+    real         main_end;
+    real         meet_begin;
+    real         meet_end;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] meet_data;
+    logic        err;
+    logic        done;
+    logic        meet_err;
+    logic        meet_done;
+    int          effect;
+    string       what;
+    string       met_text;
+
+    pclk_ns = 2.0 * pclk_half;
+    clk_ns  = 2.0 * clk_half;
+    value   = 32'h5A5A_0000 | 32'(core_resets);
+    u_apb.idle(1);
+    start       = $realtime;
+    meet_begin  = start + 3.0 * pclk_ns;
+    first_fall  = meeting ? meet_begin + meeting_offset : start + 1.0;
+    first_leave = first_fall + first_low + 2.5 * clk_ns;
+
+    // The second reset falls after the core has left the first.
+    target_time = first_leave + delay * pclk_ns;
+    if (target_time + second_offset < first_leave + 1.5 * clk_ns)
+      target_time = first_leave + 1.5 * clk_ns - second_offset;
+    main_begin = start + pclk_ns * $ceil((target_time - start) / pclk_ns);
+    meet_end   = 0.0;
+    meet_done  = 1'b0;
+    meet_err   = 1'b0;
+    meet_data  = '0;
+    main_end   = 0.0;
+    fork
+      core_pulse_at(first_fall, first_low);
+      begin
+        if (meeting) begin
+          u_apb.idle(2);
+          apb_access(1'b0, REG_ID, 32'd0, 4'h0, meet_data, meet_err, meet_done);
+          meet_end = $realtime;
+        end
+        if ($realtime + pclk_ns > main_begin - 0.001)
+          main_begin = $realtime + pclk_ns;
+        else
+          u_apb.idle(int'((main_begin - pclk_ns - $realtime) / pclk_ns));
+        main_begin = $realtime + pclk_ns;
+        fork
+          begin
+            if (access == ACCESS_REGISTER)
+              apb_access(1'b1, REG_WDATA0 + 16'd8, value, 4'hF, rdata, err, done);
+            else
+              apb_access(1'b1, REG_WCMD, {20'd0, MEM_TARGET, cross_target}, 4'hF, rdata, err, done);
+            main_end = $realtime;
+          end
+          core_pulse_at(main_begin + second_offset, second_cycles * clk_ns);
+        join
+      end
+    join
+
+    crossing_readback(access, value, effect, probes);
+    first_leave = reset_log_leave[reset_log_slot(1)];
+    if (main_begin - first_leave < pair_delay_min)
+      pair_delay_min = main_begin - first_leave;
+    if (main_begin - first_leave > pair_delay_max)
+      pair_delay_max = main_begin - first_leave;
+    if (meeting)
+      meetings = {meetings, crossing_judge("ID read meeting the first core reset", meet_begin, meet_end,
+                                           meet_done, meet_err, ACCESS_READ,
+                                           (meet_err === 1'b0) ? ((meet_data === ID_VALUE) ? EFFECT_AFTER
+                                                                                            : EFFECT_WRONG)
+                                                               : EFFECT_NONE)};
+    what = "WCMD of memory 9";
+    if (access == ACCESS_REGISTER)
+      what = "WDATA2 write";
+    met_text = "";
+    if (meeting)
+      met_text = " met by a read";
+    outcomes = {outcomes, crossing_judge($sformatf("%s %0.2f ns after the core left a reset of %0.2f ns%s, second reset of %0d clk cycles falling %0.3f ns from the access phase",
+                                                   what, main_begin - first_leave, first_low, met_text,
+                                                   second_cycles, second_offset),
+                                         main_begin, main_end, done, err, access, effect)};
+  endtask
+
+  task automatic run_core_reset_pair();
+    string register_outcomes;
+    string command_outcomes;
+    string meetings;
+    string probes;
+    real   pclk_ns;
+    real   clk_ns;
+    real   step_ns;
+    real   first_low;
+    real   meeting_offset;
+    int    steps;
+
+    set_pclk(2.0);
+    crossing_setup();
+    set_pclk(10.0);
+    pclk_ns = 2.0 * pclk_half;
+    clk_ns  = 2.0 * clk_half;
+    step_ns = clk_ns / 4.0;
+    steps   = int'($floor(1.5 * pclk_ns / step_ns)) + 1;
+    watchdog_cycles = cycle + 800 * steps * 2 + 50_000;
+    watch_enabled   = watch_present;
+    register_outcomes = "";
+    command_outcomes  = "";
+    meetings          = "";
+    probes   = "";
+    note("outcomes: e pslverr and no effect, p performed, b table written before the reset, n no pslverr and no effect (allowed only if the acknowledge fell before the reset), w pslverr and its effect, z a value never written; upper case is a fault");
+
+    // Delay, second reset length and the read alternate along the sweep,
+    // and the first reset length and the read's offset are drawn.
+    for (int step = 0; step < steps; step++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        first_low      = 2.0 * clk_ns + (2.0 * pclk_ns - 2.0 * clk_ns) * (main_rand() % 1000) / 999.0;
+        meeting_offset = -(first_low + 1.5 * clk_ns) + (first_low + 1.5 * clk_ns + 2.0 * pclk_ns) * (main_rand() % 1000) / 999.0;
+        if (kind == 0)
+          pair_trial(ACCESS_REGISTER, -pclk_ns + step * step_ns, (3 * step) % 10, first_low,
+                     2 + step % 5, step % 2 == 1, meeting_offset, register_outcomes, meetings, probes);
+        else
+          pair_trial(ACCESS_COMMAND, -pclk_ns + step * step_ns, (3 * step + 5) % 10, first_low,
+                     2 + (step + 2) % 5, step % 2 == 0, meeting_offset, command_outcomes, meetings, probes);
+      end
+    end
+    note($sformatf("access phases %0.2f to %0.2f ns after the core left the first reset",
+                   pair_delay_min, pair_delay_max));
+    note($sformatf("WDATA2 writes with a second reset falling from %0.1f to %0.1f ns from the access phase in steps of %0.3f ns: %s",
+                   -pclk_ns, pclk_ns / 2.0, step_ns, register_outcomes));
+    note($sformatf("WCMD of memory 9 in the same trials: %s", command_outcomes));
+    note($sformatf("ID reads meeting the first reset: %s", meetings));
+    note($sformatf("WDATA3 writes after the refusal window: %s", probes));
+    watch_enabled = 1'b0;
+    check_counters("after the core reset pairs");
+  endtask
+
+  // -------------------------------------- APB reset inside a core reset
+  // rst_n falls 1 ns after a pclk edge, presetn is low for three pclk
+  // periods from the next falling pclk edge, and rst_n rises rise_offset ns
+  // from presetn. The access phase begins at the first pclk edge after
+  // presetn rises, with WDATA0 and WDATA1 holding the target's entry.
+  task automatic apb_inside_trial(input  int    access,
+                                  input  real   rise_offset,
+                                  inout  string outcomes,
+                                  inout  string probes);
+    real         pclk_ns;
+    real         start;
+    real         begin_time;
+    real         end_time;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        err;
+    logic        done;
+    int          effect;
+    string       what;
+
+    pclk_ns = 2.0 * pclk_half;
+    value   = 32'hA5A5_0000 | 32'(core_resets);
+    write_wdata(MEM_TARGET, {64'd0, cross_entry});
+    u_apb.idle(1);
+    start      = $realtime;
+    begin_time = start + 4.0 * pclk_ns;
+    end_time   = 0.0;
+    fork
+      core_pulse_at(start + 1.0, 3.5 * pclk_ns + rise_offset - 1.0);
+      pulse_apb_reset(3);
+      begin
+        u_apb.idle(3);
+        if (access == ACCESS_REGISTER)
+          apb_access(1'b1, REG_WDATA0 + 16'd8, value, 4'hF, rdata, err, done);
+        else
+          apb_access(1'b1, REG_WCMD, {20'd0, MEM_TARGET, cross_target}, 4'hF, rdata, err, done);
+        end_time = $realtime;
+      end
+    join
+
+    crossing_readback(access, value, effect, probes);
+    what = "WCMD of memory 9";
+    if (access == ACCESS_REGISTER)
+      what = "WDATA2 write";
+    outcomes = {outcomes, crossing_judge($sformatf("%s after an APB reset, rst_n rising %0.3f ns from presetn",
+                                                   what, rise_offset),
+                                         begin_time, end_time, done, err, access, effect)};
+  endtask
+
+  task automatic run_apb_reset_in_core_reset();
+    string outcomes;
+    string probes;
+    real   pclk_ns;
+    real   step_ns;
+    int    steps;
+
+    set_pclk(2.0);
+    crossing_setup();
+    set_pclk(10.0);
+    pclk_ns = 2.0 * pclk_half;
+    step_ns = 0.3;
+    steps   = int'($floor(5.0 * pclk_ns / step_ns)) + 1;
+    watchdog_cycles = cycle + 800 * steps + 50_000;
+    watch_enabled   = watch_present;
+    outcomes = "";
+    probes   = "";
+    note("outcomes: e pslverr and no effect, p performed, b table written before the reset, w pslverr and its effect, z a value never written; upper case is a fault");
+    for (int step = 0; step < steps; step++)
+      apb_inside_trial((step % 2 == 0) ? ACCESS_REGISTER : ACCESS_COMMAND, -pclk_ns + step * step_ns,
+                       outcomes, probes);
+    note($sformatf("WDATA2 write (even) and WCMD of memory 9 (odd) beginning after an APB reset of three pclk periods, rst_n rising from %0.1f ns from presetn in steps of %0.1f ns: %s",
+                   -pclk_ns, step_ns, outcomes));
+    note($sformatf("WDATA3 writes after the refusal window: %s", probes));
+    watch_enabled = 1'b0;
+    check_counters("after the APB resets inside core resets");
+  endtask
+
   // --------------------------------------------------------- test mode
   // With test_mode high and scan_en low the reset pins are blocked at their
   // synchronizers, so pulses on rst_n and presetn must change nothing.
@@ -2724,7 +3288,8 @@ module gelada_rru_tb;
       "depth_and_crossing", "pairs_and_crossing": return "walks";
       "workload_mix13", "workload_mix14", "latency", "exceptions", "walks",
       "table_writes", "core_reset", "apb_reset", "short_core_reset": return test;
-      "walk_pairs", "test_mode": return "walks";
+      "walk_pairs", "test_mode",
+      "core_reset_pair", "apb_reset_in_core_reset": return "walks";
       default: return "";
     endcase
   endfunction
@@ -2771,8 +3336,10 @@ module gelada_rru_tb;
       "trie_depth":        run_trie_depth();
       "apb_reset_cut":     run_apb_reset_cut();
       "apb_response_hold": run_apb_response_hold();
+      "core_reset_pair":         run_core_reset_pair();
+      "apb_reset_in_core_reset": run_apb_reset_in_core_reset();
       // The bench list holds at most twelve runs, and a respin adds one, so
-      // the sign-off takes the walk pairs and these three as one run.
+      // the sign-off takes the walk pairs and the crossing runs as one run.
       "depth_and_crossing": begin
         run_trie_depth();
         run_apb_reset_cut();
@@ -2791,8 +3358,16 @@ module gelada_rru_tb;
       "walks":            run_walks();
       "table_writes":     run_table_writes();
       "core_reset":       run_core_reset();
-      "apb_reset":        run_apb_reset();
-      "short_core_reset": run_short_core_reset();
+      // The reset pairs run with the reset runs, beside the longest run of
+      // the gate-level list.
+      "apb_reset": begin
+        run_apb_reset();
+        run_apb_reset_in_core_reset();
+      end
+      "short_core_reset": begin
+        run_short_core_reset();
+        run_core_reset_pair();
+      end
       "walk_pairs":       run_walk_pairs();
       "test_mode":        run_test_mode();
       default:            fail("no run");
