@@ -3284,12 +3284,11 @@ module gelada_rru_tb;
   // ====================================================================
   function automatic string case_for(input string test);
     case (test)
-      "trie_depth", "apb_reset_cut", "apb_response_hold",
+      "trie_depth", "apb_reset_cut", "apb_response_hold", "core_reset_pair", "apb_reset_in_core_reset",
       "depth_and_crossing", "pairs_and_crossing": return "walks";
       "workload_mix13", "workload_mix14", "latency", "exceptions", "walks",
       "table_writes", "core_reset", "apb_reset", "short_core_reset": return test;
-      "walk_pairs", "test_mode",
-      "core_reset_pair", "apb_reset_in_core_reset": return "walks";
+      "walk_pairs", "test_mode": return "walks";
       default: return "";
     endcase
   endfunction
