@@ -94,6 +94,13 @@ release_7      072bb8f    release [18]     +60.9       0       +4.3     0       
 release_7      072bb8f    release [18]     +9.9        0       +4.3     0           0      respin1, 689 ps
 release_7      072bb8f    release [18]     +60.0       0       +4.3     0           0      respin, 740 ps
 release_7      072bb8f    release [18]     +9.0        0       +4.3     0           0      respin, 689 ps
+crossing_2     8a4513a    sign-off [19]    +67.0       0       +4.3     n/a         n/a    740 ps
+crossing_2     8a4513a    sign-off [19]    +16.0       0       +4.3     n/a         n/a    689 ps
+crossing_2     8a4513a    sign-off [19]    -59.4       -254    +4.3     n/a         n/a    respin1, 689 ps
+crossing_2     0f65acc    sign-off [19]    +70.6       0       +4.9     n/a         n/a    740 ps
+crossing_2     0f65acc    sign-off [19]    +19.6       0       +4.9     n/a         n/a    689 ps
+crossing_2     0f65acc    sign-off [19]    +19.1       0       +4.9     n/a         n/a    respin1, 689 ps
+crossing_2     0f65acc    sign-off [19]    +19.3       0       +4.9     n/a         n/a    respin, 689 ps
 =============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -145,10 +152,13 @@ for all six configurations (runs/signoff_10.rst).
 layouts byte-identical to [17], SIGNOFF PASS for all six configurations
 with each record check passing, and every own check and the views passing:
 the release runs of release 1.5 (runs/release_7.rst).
+[19] The slack group of the sign-off command on working builds of the
+mended APB crossing (runs/crossing_2.rst): the first layout of its RTL, and
+the layout with the head_pop drivers sized for the respin.
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst and the release records release_1.rst to release_7.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst, crossing_2.rst and the release records release_1.rst to release_7.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
