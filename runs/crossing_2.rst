@@ -112,4 +112,15 @@ Not run
 
 The runs use clk faster than pclk. No formal proof of the handshake was made; the windows above
 are derived, and the runs check only that the first write after the four-cycle window is
-performed.
+performed. The runs have these limits:
+
+* An access phase that begins within one clk period of a reset's entry or exit may end either
+  way, so the second fault's own example, whose access phase begins 0.1 ns before the core leaves
+  reset, is accepted. The run fails at every point further inside the reset.
+* The trial access always begins inside a window, so the window is checked only by the WDATA3
+  write that follows.
+* In the sign-off bench, which has no response watch, an access counts as open at a reset from
+  bounds taken from the two-flop synchronizers, which can only accept more.
+* The rule that the access after one cut by a reset shorter than a pclk period is performed is
+  not checked by these runs, and a write token dropped by a reset just after a WCMD counts as no
+  effect.

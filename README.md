@@ -65,16 +65,40 @@ level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-**Release 1.5 is signed off.** A clean clone of commit 072bb8f, with build/
-linked to an empty folder, ran plain `make signoff` (`--release`) in 120
-minutes with no error (runs/release_7.rst): SIGNOFF PASS for all six
-configurations, each record check passing against runs/signoff.csv, and
-every own check and the hand-off views with their model and grade checks
-passing on all three layouts, the respin grant bench included. The release
-is marked on the commit that brings this status (tag release-1.5), which
-changes records and documents alone after 072bb8f.
+**Release 1.5 is the last signed-off release** (runs/release_7.rst, tag
+release-1.5 on 565cbbf). The targets table above gives its figures.
 
-Release 1.5 is the release 1.4 layout flow with three RTL faults mended
+**The main branch is not signed off.** It carries the mend of the APB
+crossing for two core resets close together and for a core reset that meets
+an APB reset (8a4513a, runs/crossing_2.rst), the `head_pop` drivers sized
+for the respin's load and the ECO's hold branch step leaving held cells out
+(0f65acc), and the testbench runs `core_reset_pair` and
+`apb_reset_in_core_reset`, which fail on the RTL of release 1.5 and pass on
+the mended RTL (1ece749, e164519). Plain `make signoff` on a clean clone of
+e164519 (runs/release_8.rst) built the base and both respin revisions with
+no error, byte for byte as the working build, and gave SIGNOFF FAIL for the
+base at both grades on two checks:
+
+* gatesim: four runs of the synthesized netlist (latency, table_writes,
+  apb_reset and short_core_reset) fail at their first APB access after
+  power-up, which is refused. At power-up a core reset meets an APB reset,
+  and the notice can be taken only once the restart handshake has ended,
+  three to four pclk cycles after the APB side leaves reset. The bench's
+  first access begins about as early, and the gate-level simulation of the
+  synthesized netlist samples it one pclk edge sooner than the other runs.
+  The same runs pass on the RTL and on the routed netlist, and latency
+  passes on the synthesized netlist in the simulator from a random start
+  state. The mend must end the handshake within the APB reset, or the
+  bench must wait for the window that the interface now gives.
+* record: `excepted_endpoints` is 21,031 against 21,046 in
+  runs/signoff.csv, so the figures must be recorded again.
+
+Every other check of the base passed at both grades: setup +70.6 / +19.6 ps
+at 740 / 689 ps, hold +4.9 ps, and `head_first` keeps +181.7 / +186.7 ps
+at 689 ps, with respin1 +19.1 ps and respin +19.3 ps at 689 ps
+(runs/crossing_2.rst).
+
+Release 1.5 was the release 1.4 layout flow with three RTL faults mended
 and `scan_en` timed in sign-off:
 
 * A trie level that starts at key bit 256 or above read key bits again,
@@ -115,19 +139,21 @@ but never marked, and carries the faults that release 1.5 mends.
 
 Open:
 
-* An APB access held by an APB reset, or one that begins within four pclk
-  and four clk cycles after the core leaves reset, may end with `pslverr`
-  and no effect. With clk slower than half the pclk frequency an access
-  just after a reset may be refused; no run covers that ratio. In the
-  sign-off bench the response watch is absent (a bench may not look inside
-  the block), so there reads that end without `pslverr` after the reset
-  began are counted, not judged.
+* An APB access that begins within four pclk and four clk cycles after the
+  core leaves reset may end with `pslverr` and no effect. The window is
+  eight pclk and eight clk cycles for a core reset that follows another
+  within that time, and runs until eight pclk and twelve clk cycles after
+  the APB side leaves reset when a core reset meets an APB reset
+  (interface, First transfer after a reset). These windows are derived from
+  the synchronizer latencies, and the runs check only that a write beginning
+  after four pclk and four clk cycles is performed. No run covers clk slower
+  than pclk, and the handshake has no formal proof. In the sign-off bench
+  the response watch is absent (a bench may not look inside the block), so
+  there reads that end without `pslverr` after the reset began are counted,
+  not judged.
 * A sign-off pair of configurations takes about 32 minutes, bounded by the
   gate-level runs (28 to 32 minutes in runs/release_7.rst), so
   `make signoff` takes about two hours.
-* Setup at 689 ps is +10.0 ps in the base against +19.1 ps on the layout of
-  45f20ad, and `head_first` keeps +174.3 ps in the base, while the respin
-  revisions keep +67.9 ps and more through it.
 * The leaf wiring of the clock is not shortened by placement. The one way
   tried (runs/hold_2.rst, h5) cost more hold buffers and skew than the
   0.85 pF of leaf wire it saved.
