@@ -57,7 +57,11 @@ the bench's APB signals are sampled one pclk edge sooner than in the RTL and
 routed-netlist runs, so the access starts before the take and is refused.
 The same runs pass on the RTL (bench) and on the routed netlist, and
 latency passes on the synthesized netlist in the simulator from a random
-start state. The interface allows this refusal
+start state. With the bench's start-up wait shortened by one pclk cycle
+(``u_apb.idle(3)`` for ``idle(4)``, in a copy outside the tree), latency
+fails in the simulator with the same error at 165.137 ns on the mended RTL
+and on the synthesized netlist, and passes on the RTL of release 1.5. The
+refusal comes from the longer window, not from the netlist. The interface allows this refusal
 (eight pclk and twelve clk cycles after the APB side leaves reset), but the
 bench's start-up does not wait for it, and a shorter window at power-up is
 what a user of the block expects. The next step is to end the restart
@@ -82,4 +86,5 @@ Not run
 =======
 
 The respin revisions' sign-off, the own checks and the hand-off views of
-this build, and CI.
+this build. CI ran beside it on a clean clone of 7a4d3d0 with an empty HOME
+and passed (``ci: 9 passed, 0 failed``); it has no gate-level runs.

@@ -88,8 +88,11 @@ base at both grades on two checks:
   synthesized netlist samples it one pclk edge sooner than the other runs.
   The same runs pass on the RTL and on the routed netlist, and latency
   passes on the synthesized netlist in the simulator from a random start
-  state. The mend must end the handshake within the APB reset, or the
-  bench must wait for the window that the interface now gives.
+  state. With the bench's start-up wait one pclk cycle shorter, latency
+  fails the same way on the mended RTL and passes on the RTL of
+  release 1.5, so the cause is the longer window at power-up. The mend
+  must end the handshake within the APB reset, or the bench must wait for
+  the window that the interface now gives.
 * record: `excepted_endpoints` is 21,031 against 21,046 in
   runs/signoff.csv, so the figures must be recorded again.
 
@@ -124,10 +127,10 @@ and `scan_en` timed in sign-off:
 * The respin grant bench runs pclk at half the core period for its
   full-queue loops (eco/README.rst).
 
-CI (`.ci/run`, which installs its packages and runs `make ci`) passed on
-072bb8f in 1,011 s when that commit reached the main branch, and on a clean
-clone of 5216542 with an empty HOME (`ci: 9 passed, 0 failed`,
-runs/signoff_10.rst).
+CI (`.ci/run`, which installs its packages and runs `make ci`) passed on a
+clean clone of 7a4d3d0 with an empty HOME (`ci: 9 passed, 0 failed`, 19:06
+to 19:33, beside the release build of runs/release_8.rst). CI runs no
+gate-level simulation, so it does not see the gatesim failure above.
 
 Earlier releases: **release 1.3** on commit 7347535 (tag release-1.3,
 runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
