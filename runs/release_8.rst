@@ -14,11 +14,11 @@ Run
 A clean clone of commit e164519, with build/ linked to an empty folder,
 ran plain ``make signoff``, whose ``SIGNOFF_FLAGS`` default to
 ``--release``, on a machine of 15 cores and 47 GB. It began at 18:08.
-Synthesis, the base layout and both respin revisions took 8 minutes, and
-the sign-off of the base at both grades 39 minutes, from 18:16 to 18:55.
-The figures below are from that pair. The run was stopped with the session,
-so the respin revisions' sign-off, the own checks and the views of this
-build were not completed.
+Synthesis, the base layout and both respin revisions took 8 minutes, the
+sign-off of the base at both grades 39 minutes (18:16 to 18:55), and that
+of respin1 at 740 ps 49 minutes beside CI (18:55 to 19:44). The run was
+stopped with the session after that, so respin1 at 689 ps, respin at both
+grades, the own checks and the views of this build were not completed.
 
 The routed DEF of each layout is byte for byte that of the working build
 whose slack runs runs/crossing_2.rst gives:
@@ -35,10 +35,12 @@ Sign-off
 ========
 
 Both configurations of the base failed on two checks and passed the 26
-others::
+others, and respin1 at 740 ps failed on the same two and passed 27, frozen
+included::
 
     SIGNOFF FAIL gelada_rru (not signed off): 26 passed; failed: gatesim, record; ...
     SIGNOFF FAIL gelada_rru_1450 (not signed off): 26 passed; failed: gatesim, record; ...
+    SIGNOFF FAIL gelada_rru_respin1 (not signed off): 27 passed; failed: gatesim, record; ...
     FAIL  gatesim      18 of 22 items passed, 2467 s
         fail synth/test=latency: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
           ERROR 175.137 ns cycle 237: read of 0010 ended with pslverr
@@ -68,13 +70,14 @@ what a user of the block expects. The next step is to end the restart
 handshake within a long APB reset, or else to make the bench wait for the
 window. The record check needs the figures recorded again in either case.
 
-The main figures of the base:
+The main figures:
 
 =======================  ======  ===========  =======  ==========  =============  ===============
 Configuration            Period  Setup at SS  Hold     Power (TT)  Clock network  IR drop, VDD
 =======================  ======  ===========  =======  ==========  =============  ===============
 gelada_rru               740 ps  +70.6 ps     +4.9 ps  222.99 mW   16.06 mW       2.33%
 gelada_rru_1450          689 ps  +19.6 ps     +4.9 ps  239.14 mW   17.22 mW       2.49%
+gelada_rru_respin1       740 ps  +70.1 ps     +4.9 ps  223.02 mW   16.06 mW       2.33%
 =======================  ======  ===========  =======  ==========  =============  ===============
 
 Hold is worst at FF (+4.9 ps), +10.1 ps at TT and +19.7 ps at SS. The clock
@@ -85,6 +88,6 @@ synthesized and 66,473 placed, at 64.6% of the core.
 Not run
 =======
 
-The respin revisions' sign-off, the own checks and the hand-off views of
-this build. CI ran beside it on a clean clone of 7a4d3d0 with an empty HOME
+respin1 at 689 ps, respin at both grades, the own checks and the hand-off
+views of this build. CI ran beside it on a clean clone of 7a4d3d0 with an empty HOME
 and passed (``ci: 9 passed, 0 failed``); it has no gate-level runs.
