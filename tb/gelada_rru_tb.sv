@@ -3317,15 +3317,21 @@ module gelada_rru_tb;
     $display("NOTE  test %s, clk period %0.3f ns, seed %0d", test_name, 2.0 * clk_half, seed);
     load_case(case_for(test_name));
 
-    // both resets, then both released
+    // both resets, then both released. The core reset meets the APB reset,
+    // so an access that begins until eight pclk cycles and twelve clk
+    // cycles after the APB side leaves reset (three pclk edges after presetn
+    // rises) may be refused (interface, First transfer after a reset). The
+    // first access begins after that window and at least 20 clk cycles
+    // after rst_n rises.
     repeat (12) @(posedge clk);
     repeat (3) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    repeat (3 + 8) @(posedge pclk);
     repeat (20) @(posedge clk);
-    u_apb.idle(4);
+    u_apb.idle(1);
     checking     = 1'b1;
     apb_checking = 1'b1;
     if (s_req_tready !== 1'b1)
