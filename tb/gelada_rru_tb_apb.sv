@@ -28,6 +28,13 @@ module gelada_rru_tb_apb (
 
   initial trace = $test$plusargs("trace_apb");
 
+  // The bus signals change this long after the pclk edge that launches them,
+  // as a master's flops drive them. A change made at the edge itself races
+  // the design's flops in a netlist whose clock reaches them through a
+  // continuous assignment: Verilator then lets them sample the new value at
+  // that edge, one cycle early.
+  localparam realtime DRIVE_DELAY = 0.1ns;
+
   initial begin
     psel    = 1'b0;
     penable = 1'b0;
@@ -73,17 +80,17 @@ module gelada_rru_tb_apb (
 
     if (!setup)
       @(negedge pclk);
-    psel    <= 1'b1;
-    penable <= !setup;
-    pwrite  <= write;
-    paddr   <= addr;
-    pwdata  <= write ? data : 32'd0;
-    pstrb   <= write ? strb : 4'd0;
+    psel    <= #(DRIVE_DELAY) 1'b1;
+    penable <= #(DRIVE_DELAY) !setup;
+    pwrite  <= #(DRIVE_DELAY) write;
+    paddr   <= #(DRIVE_DELAY) addr;
+    pwdata  <= #(DRIVE_DELAY) write ? data : 32'd0;
+    pstrb   <= #(DRIVE_DELAY) write ? strb : 4'd0;
     if (setup)
       @(posedge pclk);
 
     if (presetn === 1'b1 || reset_blocked) begin
-      penable <= 1'b1;
+      penable <= #(DRIVE_DELAY) 1'b1;
       forever begin
         @(posedge pclk);
         if (presetn !== 1'b1 && !reset_blocked)
@@ -113,8 +120,8 @@ module gelada_rru_tb_apb (
                $realtime, write, addr, write ? data : rdata, setup,
                start_edge, edges, done, err);
     if (!hold || !done) begin
-      psel    <= 1'b0;
-      penable <= 1'b0;
+      psel    <= #(DRIVE_DELAY) 1'b0;
+      penable <= #(DRIVE_DELAY) 1'b0;
     end
     busy     = 1'b0;
   endtask
