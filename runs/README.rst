@@ -103,6 +103,10 @@ crossing_2     0f65acc    sign-off [19]    +19.1       0       +4.9     n/a     
 crossing_2     0f65acc    sign-off [19]    +19.3       0       +4.9     n/a         n/a    respin, 689 ps
 release_8      e164519    release [20]     +70.6       0       +4.9     0           0      11,634 um2 cells
 release_8      e164519    release [20]     +19.6       0       +4.9     0           0      689 ps
+release_9      bed8838    record [21]      +70.6       0       +4.9     0           0      11,634 um2 cells
+release_9      bed8838    record [21]      +19.6       0       +4.9     0           0      689 ps
+release_9      49bc204    release [22]     +70.6       0       +4.9     0           0      11,634 um2 cells
+release_9      49bc204    release [22]     +19.6       0       +4.9     0           0      689 ps
 =============  =========  ===============  ==========  ======  =======  ==========  =====  ==================
 
 [1] The synthesis tool's own estimate of placed timing.
@@ -161,10 +165,18 @@ the layout with the head_pop drivers sized for the respin.
 byte-identical to [19]'s second: SIGNOFF FAIL for the base at both grades
 on gatesim (four runs of the synthesized netlist refuse the first access
 after power-up) and record (runs/release_8.rst).
+[21] ``signoff run --record --only`` with the eleven checks that give
+every recorded figure, for all six configurations on the working build of
+bed8838, whose layouts are [20]'s byte for byte; every check passed
+(runs/release_9.rst).
+[22] Plain ``make signoff`` on a clean clone of 49bc204, layouts
+byte-identical to [20] and [21]: SIGNOFF PASS for all six configurations
+with each record check passing, and every own check and the views
+passing: the release runs of release 1.6 (runs/release_9.rst).
 
 The records are synth_1.rst, place_1.rst, route_1.rst, signoff_1.rst to
 signoff_9.rst, respin_1.rst to respin_6.rst, recovery_1.rst, input_hold_1.rst,
-grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst, crossing_2.rst and the release records release_1.rst to release_8.rst. signoff_5 and respin_1 come
+grade_1.rst, ir_1.rst, model_check_1.rst to model_check_3.rst, hold_2.rst, scan_enable_1.rst, crossing_1.rst, signoff_10.rst, crossing_2.rst and the release records release_1.rst to release_9.rst. signoff_5 and respin_1 come
 from one ``make signoff`` on a clean checkout of df3b642, and signoff_6 and
 respin_2 from one of 130794a, with byte-identical layouts (the base as
 gelada_rru, the respin as gelada_rru_respin). signoff_7 and respin_4 come
@@ -229,4 +241,7 @@ crossing_2.rst            the APB crossing mended for two core resets and
                           for a core reset inside an APB reset
 release_8.rst             the release run of the mended crossing, which
                           failed on gatesim and record
+release_9.rst             the two bench faults behind release_8's gatesim
+                          failure, the recording, and the release runs of
+                          release 1.6
 ========================  ===================================================
