@@ -114,16 +114,16 @@ The port budgets of section 4 count from the mean clock arrival at the block's r
 the ``clk`` pin. The parser and the packet editor must therefore be clocked at the time at which
 ``clk`` reaches the registers inside the block. The top delivers ``clk`` to the block's pin earlier
 than to the parser and the editor by the block's insertion delay. The figures to balance against
-are given below, from run release_7, the base's sign-off at 740 ps in the release build of
-release 1.5. They are replaced when a later sign-off run is recorded.
+are given below, from run release_9, the base's sign-off at 740 ps in the release build of
+release 1.6. They are replaced when a later sign-off run is recorded.
 
 =========================================================  ==========  ==========================
 Figure                                                     Value       Run
 =========================================================  ==========  ==========================
-Clock latency at SS                                        311 ps      release_7
-Clock skew                                                 36.1 ps     release_7
-Spread of the port registers about the mean arrival        11.4 ps     release_7
-Spread of every scan flop about the mean arrival (shift)   18.2 ps     release_7
+Clock latency at SS                                        308 ps      release_9
+Clock skew                                                 32.8 ps     release_9
+Spread of the port registers about the mean arrival        11.0 ps     release_9
+Spread of every scan flop about the mean arrival (shift)   17.4 ps     release_9
 =========================================================  ==========  ==========================
 
 Each timing model carries the insertion delay of its own corner as the clock tree path of ``clk``
@@ -171,12 +171,12 @@ without clock latency.
 
 Every input meets hold at SS, TT and FF, in the func and shift modes, both with these drivers and
 with none, against its minimum delay of 0 from the mean clock arrival and the 10 ps hold
-uncertainty (``make check-input-hold`` in run release_7). The layout repairs the registers that
+uncertainty (``make check-input-hold`` in run release_9). The layout repairs the registers that
 capture input ports without the drivers, so their hold does not rest on the driver's delay, and a
 top may drive any input with any cell. Without drivers, the closest input at FF is ``scan_in[7]``
-(+10.5 ps), and the request ports have +11.3 ps. The timing models give the same hold constraints within 0.01 ps
-(``make views``). In the shift mode ``scan_en`` keeps +94.7 ps into the scan enables of the core
-and +146.0 ps into those of chain 15 at FF without drivers (run release_7).
+(+7.98 ps), and the request ports have +9.78 ps. The timing models give the same hold constraints within 0.01 ps
+(``make views``). In the shift mode ``scan_en`` keeps +98.3 ps into the scan enables of the core
+and +176.5 ps into those of chain 15 at FF without drivers (run release_9).
 
 
 Resets and APB
@@ -240,7 +240,7 @@ block, and the top joins the supplies from above the M9 straps.
 IR drop
 -------
 
-The static drop of run release_7 (release 1.5) is given below, against the limit of 3% of the
+The static drop of run release_9 (release 1.6) is given below, against the limit of 3% of the
 supply on each rail. The sign-off fed each net over all its M9 pins, at the power of the workload
 at TT (223.0 mW at 1.35 GHz, 239.1 mW at 1.45 GHz). Each macro was counted at its Liberty power
 with the specification's per-macro figure added, 163.7 mW for the 25 macros at 1.35 GHz, which is
@@ -250,8 +250,8 @@ and of respin is the same to 0.01%.
 ====  ========  ========  =====
 Net   1.35 GHz  1.45 GHz  Limit
 ====  ========  ========  =====
-VDD   2.01%     2.16%     3%
-VSS   1.91%     2.05%     3%
+VDD   2.24%     2.40%     3%
+VSS   2.33%     2.49%     3%
 ====  ========  ========  =====
 
 These figures are the block's own drop, from its M9 pins to its cells, and the drop of the chip's

@@ -24,36 +24,35 @@ both grades, six configurations in all (`signoff/*.toml`).
 ## Targets and results
 
 The targets of the specification are listed below against the release
-sign-off of release 1.5: plain `make signoff` on a clean clone of commit
-072bb8f (runs/release_7.rst), whose layouts and figures are byte for byte
-and digit for digit those recorded from 5216542 in runs/signoff_10.rst and
-runs/signoff.csv, and the project's own checks on the same layouts. Where
-the respin revisions read the same as the base, the base's column holds for
-them.
+sign-off of release 1.6: plain `make signoff` on a clean clone of commit
+49bc204 (runs/release_9.rst), whose layouts are byte for byte those of the
+recording in runs/signoff.csv, and the project's own checks on the same
+layouts. Where the respin revisions read the same as the base, the base's
+column holds for them.
 
 | Target | Specification | 1.35 GHz, base | 1.45 GHz, base | Respin revisions | Measured by |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +61.0 ps | +10.0 ps | respin1 +60.9 / +9.9 ps, respin +60.0 / +9.0 ps (740 / 689 ps) | sign-off, slack |
-| Hold at SS, TT and FF | 10 ps uncertainty | +4.3 ps worst, at FF (the same at both grades) | +4.3 ps worst, at FF | +4.3 ps | sign-off, slack |
-| Hold at the inputs | minimum delay 0 from the mean clock arrival | +10.5 ps worst at FF without port drivers (scan_in[7]); every input, clock, corner and mode, scan_en in shift included | the same | respin1 +10.6 ps, respin +10.6 ps | make check-input-hold |
-| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +225.3 / +227.4 ps (pipe 0 / pipe 1) | +174.3 / +176.4 ps | respin1 keeps +67.9 / +82.9 ps at 689 ps, respin +73.1 / +82.1 ps | scripts/respin_slack.tcl on the databases of runs/signoff_10.rst, which release_7 rebuilt byte for byte |
+| Core clock, setup at SS with 5% OCV | 740 ps and 689 ps, 25 ps uncertainty | +70.6 ps | +19.6 ps | respin1 +70.1 / +19.1 ps, respin +70.3 / +19.3 ps (740 / 689 ps) | sign-off, slack |
+| Hold at SS, TT and FF | 10 ps uncertainty | +4.9 ps worst, at FF (the same at both grades) | +4.9 ps worst, at FF | +4.9 ps | sign-off, slack |
+| Hold at the inputs | minimum delay 0 from the mean clock arrival | +7.98 ps worst at FF without port drivers (scan_in[7]); every input, clock, corner and mode, scan_en in shift included | the same | respin1 +9.13 ps, respin +9.13 ps | make check-input-hold |
+| `head_first` reserve for the first respin change | at least 140 ps at 689 ps | +232.7 / +237.7 ps (pipe 0 / pipe 1) | +181.7 / +186.7 ps | respin1 keeps +79.5 / +89.0 ps at 689 ps, respin +80.5 / +89.1 ps | scripts/respin_slack.tcl on the databases of the recording in runs/release_9.rst, which the release run rebuilt byte for byte |
 | APB clock and scan shift | 100 MHz, asynchronous | met in func and shift, scan_en timed in shift into both clocks | met | met | sign-off, slack |
-| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 18.2 ps of the mean arrival | met | met | sign-off, sdc and clocks |
-| Core insertion delay | at most 380 ps | 311 ps (sign-off), 329 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Core skew | at most 60 ps | 36.1 ps (sign-off), 53 ps at SS over flops and macro pins, 38 at FF, 43 at TT | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
-| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.4% placed, 64.7% in the final layout | the same | unchanged (frozen) | scripts/check_floorplan.tcl, scripts/cell_report.tcl; sign-off, goals and frozen |
+| Port budgets | requests 300 ps, results 370 ps, exceptions 330 ps, APB 4.5 ns | met; port registers within 17.4 ps of the mean arrival | met | met | sign-off, sdc and clocks |
+| Core insertion delay | at most 380 ps | 308 ps (sign-off), 327 ps at SS over flops and macro pins | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Core skew | at most 60 ps | 32.8 ps (sign-off), 52 ps at SS over flops and macro pins, 38 at FF, 42 at TT | the same | the same | sign-off, clocks; scripts/clock_report.tcl |
+| Outline | near 2:1 at 63%, 340.254 x 186.300 um frozen | 340.25 x 186.30 um (1.83:1), 63.5% placed, 64.6% in the final layout | the same | unchanged (frozen) | scripts/check_floorplan.tcl, scripts/cell_report.tcl; sign-off, goals and frozen |
 | Pin sides, layers | requests west, results east, APB and scan south; M1 to M7 | as specified; signals on M2 to M7 | the same | unchanged (frozen) | scripts/check_floorplan.tcl |
-| SLVT share | at most 32% of cells | 13.6% | the same | the same | scripts/cell_report.tcl |
+| SLVT share | at most 32% of cells | 11.1% | the same | the same | scripts/cell_report.tcl |
 | Power on the workload at TT | estimate | 223.0 mW | 239.1 mW | 223.0 / 239.2 mW | sign-off, power |
-| Static IR drop | 3% per rail | 2.01% | 2.16% | 2.01% at 740 ps, 2.16% at 689 ps | sign-off, ir |
+| Static IR drop | 3% per rail | 2.33% (VSS; VDD 2.24%) | 2.49% (VSS; VDD 2.40%) | 2.33% at 740 ps, 2.50% at 689 ps | sign-off, ir |
 | Throughput, two passes a request | at least 880 requests per 1,000 cycles | 974 (half 1-pass, half 3-pass), 960 (2/3 1-pass, 1/3 4-pass) | the same in cycles | the same | testbench |
 | Direct hit without contention | at most 40 cycles | 28 | 28 | 28 | testbench |
 | Four-pass request | within the 128 reorder entries | 103 cycles | 103 cycles | 103 cycles | testbench |
-| Size | about 78,000 cells, 25 macros | 55,926 synthesized, 67,127 placed, 25 macros | the same | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
-| Scan | full scan, 16 chains, clock gating | 18,866 scan flops on 16 chains, shift simulated | the same | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
+| Size | about 78,000 cells, 25 macros | 55,787 synthesized, 66,473 placed, 25 macros | the same | 0 cells added, removed, moved or resized | synthesis; sign-off, frozen and goals |
+| Scan | full scan, 16 chains, clock gating | 18,864 scan flops on 16 chains, shift simulated | the same | the same, with 10 used spare flops | scripts/scan_chains.py and the scan bench |
 | DRC, LVS, routing | no class beyond a stock block's | 0 router violations, drc and lvs pass | the same | the same | sign-off |
 | Respin by metal only | spares only, under 30 gates a change, layer XOR identical below M1 | | | respin1: 26 gates, XOR identical on 40 layers; respin: 26 and 10 gates | scripts/spare_map.py, scripts/layer_xor.py; sign-off, frozen |
-| Verification | bench, coverage, mutants, gate-level runs | 12 runs (the trie depth, APB crossing against core resets and response hold in one), coverage and mutants pass | the same at 689 ps | 13 runs, the grant bench under the merge watch, the blackhole case in respin | sign-off, bench, coverage, mutants, gatesim; make respin |
+| Verification | bench, coverage, mutants, gate-level runs | 11 runs in the sign-off list (the trie depth, the APB crossing against core resets and the response hold in one; the two reset-pair tests inside short_core_reset and apb_reset), coverage and mutants pass | the same at 689 ps | 13 runs, the grant bench under the merge watch, the blackhole case in respin | sign-off, bench, coverage, mutants, gatesim; make respin |
 | Equivalence | routed netlist equal to the RTL | routed against synthesized proved by sign-off; RTL against synthesized by `make equivalence` (a CI step) | the same | the respins' three-job proof | sign-off, equiv and rtl; make equivalence, make respin-equivalence |
 
 Power and the IR drop are estimates: the macros' views are abstract and
@@ -65,41 +64,48 @@ level, so flat timing across a hierarchy does not apply to it.
 
 ## Status
 
-**Release 1.5 is the last signed-off release** (runs/release_7.rst, tag
-release-1.5 on 565cbbf). The targets table above gives its figures.
+**Release 1.6 is signed off** on commit 49bc204 (tag release-1.6,
+runs/release_9.rst): plain `make signoff` on a clean clone of 49bc204 gave
+SIGNOFF PASS for all six configurations under the release bars, each with
+its record check passing against runs/signoff.csv, and the project's own
+checks and the hand-off views of all three layouts passed. The targets
+table above gives its figures.
 
-**The main branch is not signed off.** It carries the mend of the APB
-crossing for two core resets close together and for a core reset that meets
-an APB reset (8a4513a, runs/crossing_2.rst), the `head_pop` drivers sized
-for the respin's load and the ECO's hold branch step leaving held cells out
-(0f65acc), and the testbench runs `core_reset_pair` and
-`apb_reset_in_core_reset`, which fail on the RTL of release 1.5 and pass on
-the mended RTL (1ece749, e164519). Plain `make signoff` on a clean clone of
-e164519 (runs/release_8.rst) built the base and both respin revisions with
-no error, byte for byte as the working build, and gave SIGNOFF FAIL for the
-base at both grades on two checks:
+Release 1.6 is release 1.5 with the APB crossing mended for the two cases
+in which an access could still be performed on the registers as reset:
 
-* gatesim: four runs of the synthesized netlist (latency, table_writes,
-  apb_reset and short_core_reset) fail at their first APB access after
-  power-up, which is refused. At power-up a core reset meets an APB reset,
-  and the notice can be taken only once the restart handshake has ended,
-  three to four pclk cycles after the APB side leaves reset. The bench's
-  first access begins about as early, and the gate-level simulation of the
-  synthesized netlist samples it one pclk edge sooner than the other runs.
-  The same runs pass on the RTL and on the routed netlist, and latency
-  passes on the synthesized netlist in the simulator from a random start
-  state. With the bench's start-up wait one pclk cycle shorter, latency
-  fails the same way on the mended RTL and passes on the RTL of
-  release 1.5, so the cause is the longer window at power-up. The mend
-  must end the handshake within the APB reset, or the bench must wait for
-  the window that the interface now gives.
-* record: `excepted_endpoints` is 21,031 against 21,046 in
-  runs/signoff.csv, so the figures must be recorded again.
+* Two core resets close together: a taken flag raised for a first reset
+  cleared the notice of a second one before the pclk side could have seen
+  it. A core reset inside an APB reset: a flag raised while the core was in
+  reset cleared the notice as it left reset. The core's notice is now a
+  toggle that the pclk side copies into its taken flag; the core inverts it
+  only once it has seen the previous value taken, and only the take of the
+  latest value ends the refusal. An APB reset clears the flag through a
+  restart that the core echoes while it holds the notice at zero
+  (specification, APB crossing; 8a4513a, runs/crossing_2.rst).
+* The window in which an access after a reset may be refused stays four
+  pclk and four clk cycles after a single core reset. It is eight and eight
+  for a core reset that follows another within that time, and runs until
+  eight pclk and twelve clk cycles after the APB side leaves reset when a
+  core reset meets an APB reset, as at power-up (interface, First transfer
+  after a reset).
+* Both `head_pop` drivers take the four-times cell of their kind after the
+  floorplan and are held against repair, since the respin's spare gates
+  double their load, and the ECO's hold branch step leaves held cells out
+  (0f65acc).
+* The bench runs `core_reset_pair` and `apb_reset_in_core_reset` fail on
+  the RTL of release 1.5 and pass on the mended RTL (1ece749, e164519).
+  The bench's first access after power-up waits out the window above
+  (bee9cd0), and the bench's APB master drives the bus 0.1 ns after the
+  pclk edge (bed8838), so that the sign-off's gate-level runs of the
+  synthesized netlist sample it at the next edge as the other simulations
+  do. The first release run of these layouts, on e164519
+  (runs/release_8.rst), failed on both counts and on the record check;
+  runs/release_9.rst gives the causes.
 
-Every other check of the base passed at both grades: setup +70.6 / +19.6 ps
-at 740 / 689 ps, hold +4.9 ps, and `head_first` keeps +181.7 / +186.7 ps
-at 689 ps, with respin1 +19.1 ps and respin +19.3 ps at 689 ps
-(runs/crossing_2.rst).
+The base layout is a new run of the flow on the mended RTL, its ECO stage
+included, and both respin revisions were built again on it by their
+metal-change scripts. No ECO or metal-change script became unneeded.
 
 Release 1.5 was the release 1.4 layout flow with three RTL faults mended
 and `scan_en` timed in sign-off:
@@ -128,11 +134,12 @@ and `scan_en` timed in sign-off:
   full-queue loops (eco/README.rst).
 
 CI (`.ci/run`, which installs its packages and runs `make ci`) passed on a
-clean clone of 7a4d3d0 with an empty HOME (`ci: 9 passed, 0 failed`, 19:06
-to 19:33, beside the release build of runs/release_8.rst). CI runs no
-gate-level simulation, so it does not see the gatesim failure above.
+clean clone of 49bc204 with an empty HOME (`ci: 9 passed, 0 failed`, 00:05
+to 00:27, beside the first half hour of the release run). CI runs no
+gate-level simulation; the sign-off's gatesim check does.
 
-Earlier releases: **release 1.3** on commit 7347535 (tag release-1.3,
+Earlier releases: **release 1.5** on commit 565cbbf (tag release-1.5,
+runs/release_7.rst), **release 1.3** on 7347535 (tag release-1.3,
 runs/release_5.rst), **release 1.2** on 57da37d (tag release-1.2,
 runs/release_3.rst), **release 1.1** on 5c3bfc3 (tag release-1.1,
 runs/release_2.rst) and **release 1.0** on 8043810 (tag release-1.0,
@@ -149,14 +156,26 @@ Open:
   the APB side leaves reset when a core reset meets an APB reset
   (interface, First transfer after a reset). These windows are derived from
   the synchronizer latencies, and the runs check only that a write beginning
-  after four pclk and four clk cycles is performed. No run covers clk slower
+  after four pclk and four clk cycles is performed, and at power-up that the
+  first access, which begins after the longer window, is. No run covers clk slower
   than pclk, and the handshake has no formal proof. In the sign-off bench
   the response watch is absent (a bench may not look inside the block), so
   there reads that end without `pslverr` after the reset began are counted,
   not judged.
-* A sign-off pair of configurations takes about 32 minutes, bounded by the
-  gate-level runs (28 to 32 minutes in runs/release_7.rst), so
-  `make signoff` takes about two hours.
+* A sign-off pair of configurations takes about 45 minutes, bounded by the
+  gate-level runs (42 to 45 minutes in runs/release_9.rst, 28 to 32 in
+  release_7; the cause of the longer runs was not traced), so
+  `make signoff` takes about two and a half hours.
+* In the sign-off's gate-level runs of the synthesized netlist, whose flops
+  take their clock through a continuous assignment, a change made at a
+  clock edge may be sampled at that edge. The bench's APB master drives
+  0.1 ns after the edge for this reason, but the stream ports are still
+  driven at the `clk` edge. Those runs pass, and whether they sample the
+  stream ports one cycle early was not traced.
+* The bench measures an undisturbed access with an edge counter that the
+  two simulators update in a different order at the same edge, so
+  `short_core_reset` makes 69 trials in the simulator on the RTL and 77 in the
+  sign-off's gate-level runs of the synthesized netlist.
 * The leaf wiring of the clock is not shortened by placement. The one way
   tried (runs/hold_2.rst, h5) cost more hold buffers and skew than the
   0.85 pF of leaf wire it saved.
