@@ -365,7 +365,7 @@ signoff_8).
 
 The reset inputs ``rst_n`` and ``presetn`` are bounded by the core period (740 ps, or 689 ps at the
 1.45 GHz grade) to their synchronizers with the clock latency ignored. The model's setup of these pins counts from the clock pin and holds the
-synchronizer's clock latency (267 ps for ``rst_n`` at SS in the base of release 1.5), which the same bound on the model no
+synchronizer's clock latency (275 ps for ``rst_n`` at SS in the base of release 1.6), which the same bound on the model no
 longer takes off, so that bound is looser by the latency. A top that keeps the bound must take the
 model's ``max_clock_tree_path`` of the pin's clock off the period. The model check lists both pins
 for this cause and passes them only where the difference is the latency within the bar.
@@ -381,7 +381,7 @@ respin (run release_5). The model's worst path there is the next endpoint, a clo
 the output queue. At SS and TT another path into the credit logic is worse, and the models agree
 with the flat figures. A top that times ``m_res_tready`` from the FF model of release 1.3 takes 1.01 ps more setup
 margin at that pin; the pin has about 190 ps of setup slack at FF (run model_check_2). On the
-layouts of release 1.4 and 1.5 the pin's models agree with the flat block within the bar, and the
+layouts of release 1.4 to 1.6 the pin's models agree with the flat block within the bar, and the
 check no longer lists it.
 
 Because the model writer holds the other data inputs at the side slew when it times an input's
@@ -389,8 +389,9 @@ setup, an input whose worst path meets another input at a gate is timed with tha
 edge. In the base of release 1.4 only the setup of ``m_exc_tready`` moved so by more than 0.05 ps:
 ``m_res_tready`` enters the worst path of ``m_exc_tready`` at the gate after its input buffer, and
 the models' setup of ``m_exc_tready`` was 0.73 ps (SS), 0.58 ps (TT) and 0.25 ps (FF) above that
-of the block with ideal inputs (run model_check_3). In the base of release 1.5 the largest such
-figure is again at ``m_exc_tready``, +0.18 ps at SS and +0.08 ps at TT and FF (run release_7). A
+of the block with ideal inputs (run model_check_3). In the base of release 1.6 the largest such
+figure is again at ``m_exc_tready``, +0.77 ps at SS, +0.51 ps at TT and +0.48 ps at FF (run
+release_9). A
 top that drives ``m_res_tready`` with an ordinary slew may take that much setup margin back at
 ``m_exc_tready``. The model check's summary gives the largest
 such figure at each corner.
