@@ -100,8 +100,9 @@ in which an access could still be performed on the registers as reset:
   pclk edge (bed8838), so that the sign-off's gate-level runs of the
   synthesized netlist sample it at the next edge as the other simulations
   do. The first release run of these layouts, on e164519
-  (runs/release_8.rst), failed on both counts and on the record check;
-  runs/release_9.rst gives the causes.
+  (runs/release_8.rst), failed on gatesim at the power-up access, which hid
+  the second fault, and on the record check; runs/release_9.rst gives both
+  faults.
 
 The base layout is a new run of the flow on the mended RTL, its ECO stage
 included, and both respin revisions were built again on it by their
